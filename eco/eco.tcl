@@ -95,10 +95,7 @@ foreach inst [$block getInsts] {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Adjustments as in the base route. An incremental global route stops on
-# the detailed routes of a database read from disk (GRT-0703), so the whole
-# design is routed globally once the repair is done, in about a minute, and
-# the detailed router keeps the wires of every untouched net.
+# Adjustments as in the base route, for the global route after the repair.
 set_global_routing_layer_adjustment M2    0.50
 set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4    0.20
@@ -215,6 +212,11 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco
         error $message
     }
 }
+# The shift pass is judged on shift's own setup, so func's setup at SS is
+# repaired last, by resizing and buffering with func's constraints read.
+if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning} message]} {
+    lappend figures [format "%-12s setup repair stopped: %s" eco $message]
+}
 set_thread_count $threads
 lappend figures [report_slack "eco repair"]
 lappend figures [electrical "eco repair"]
@@ -287,71 +289,39 @@ dict for {name state} $end_state {
         }
     }
 }
+# Every net then loses its wires and the design is routed again in full, as
+# in the base's post-route stage: rerouting only the touched nets stopped the
+# global router on the detailed routes (GRT-0703) or crashed the detailed
+# router on the mix of wired and unwired nets. Routing below M8 is not
+# frozen, and the grid's special nets keep their shapes.
 set destroyed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-lappend figures [format "%-12s nets rerouted %d, wires removed %d" eco [dict size $touched] $destroyed]
+lappend figures [format "%-12s nets touched %d; wires of all %d routed nets removed" eco [dict size $touched] $destroyed]
 
 utl::teeStringBegin
-global_route -verbose -congestion_report_file $report_dir/eco_congestion.rpt
-set route_log [utl::teeStringEnd]
-if {[dict size $touched]} {
-    route_overflow "eco repair" $route_log
-}
+global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/eco_congestion.rpt
+route_overflow "eco repair" [utl::teeStringEnd]
 global_connect
-step_done legalisation
+step_done global_route
 write_report $report_dir/eco.txt [join $figures \n]
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The router can stop on a pin without an access point (DRT-1231), on a net
-# that the repair left alone. Such nets lose their wires too, and the route
-# runs again. A repair that changed nothing leaves the wiring as it was.
-set route_attempts [expr {[dict size $touched] ? 3 : 0}]
-set route_log ""
-for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$message ne "DRT-1231" || $attempt == $route_attempts} {
-        error $message
-    }
-    set access_nets {}
-    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
-        foreach word [split [string map {\\ ""} $line] " (),"] {
-            set net [$block findNet $word]
-            if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-                set inst [$block findInst $inst_name]
-                if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-                    set net [[$inst findITerm $pin_name] getNet]
-                }
-            }
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set access_nets [$net getName] $net
-            }
-        }
-    }
-    if {![dict size $access_nets]} {
-        error "eco: DRT-1231 names no net that could be rerouted"
-    }
-    dict for {name net} $access_nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    lappend figures [format "%-12s route attempt %d stopped on DRT-1231, %d nets rerouted" eco $attempt [dict size $access_nets]]
-}
+utl::teeStringBegin
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set route_log [utl::teeStringEnd]
 step_done detailed_route
 
-set violations [expr {$route_attempts ? [drt::detailed_route_num_drvs] : 0}]
+set violations [drt::detailed_route_num_drvs]
 set wire_length [lindex [regexp -all -inline {Total wire length = ([0-9.]+) um} $route_log] end]
 set vias        [lindex [regexp -all -inline {Total number of vias = (\d+)} $route_log] end]
 lappend figures [format "%-12s drc %d  wire length %s um  vias %s" eco $violations $wire_length $vias]

@@ -5,6 +5,8 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/reports.tcl
+source flow/cts_balance.tcl
+source flow/clock_split.tcl
 
 read_db $build_dir/route.odb
 source flow/parasitics.tcl
@@ -46,10 +48,14 @@ write_spef $build_dir/post_route_input.spef
 # Nets that the repair adds get placement estimates, since an update from
 # the global router after every new buffer is far too slow. The extracted
 # parasitics are read over the estimates for every routed net.
-estimate_parasitics -placement
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner $build_dir/post_route_input.spef
+proc read_extraction {} {
+    global corners build_dir
+    estimate_parasitics -placement
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner $build_dir/post_route_input.spef
+    }
 }
+read_extraction
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -61,9 +67,18 @@ foreach corner [dict keys $corners] {
 # FF carries some of SS and the repair is slightly pessimistic there. Hold
 # is repaired in func alone, where the freed scan enable times every chain
 # hop too.
-set post_max_slew    100
-set post_hold_margin 6
-set post_hold_cap    2
+set post_max_slew     100
+set post_hold_margin  8
+set post_setup_margin 10
+set post_hold_cap     2
+
+# Clock pins of registers must see at most 60 ps at TT, which the wires set
+# almost alone (SS reads 3 to 30% above TT on the routed tree), so clock
+# nets are split at 50 ps at SS. Nets into other clock cells are held to
+# 85 ps, under the tapeout limit of 100 ps.
+set clock_register_slew 50
+set clock_other_slew    85
+set clock_split_copies  4
 set_max_transition $post_max_slew [current_design]
 set_max_fanout     $max_fanout    [current_design]
 
@@ -99,25 +114,34 @@ set_thread_count $repair_threads
 
 # A hold buffer that sits on a path failing setup at SS comes out first.
 # Such buffers came from a hold repair in shift mode, whose constraints read
-# over func's asked for delay that func cannot give. The nets on either side
-# are merged, so both lose their wires.
+# over func's asked for delay that func cannot give.
 set setup_breakers {}
-set merged_nets {}
 foreach inst [$block getInsts] {
     if {![regexp {^hold\d+$} [$inst getName]]} continue
     set slack [get_property [get_pins [$inst getName]/Y] slack_max]
     if {$slack eq "INF" || $slack >= 0} continue
     lappend setup_breakers [$inst getName]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { lappend merged_nets [[$iterm getNet] getName] }
-    }
 }
 lappend figures [format "%-12s %d hold buffers on failing setup paths removed" post [llength $setup_breakers]]
 if {[llength $setup_breakers]} {
     remove_buffers {*}$setup_breakers
 }
 
+# Slow clock nets are split first, from their extracted transitions, and the
+# timing repairs then see the tree as it will be routed.
+set split_lines [split_slow_clock_nets $clock_register_slew $clock_other_slew $clock_split_copies \
+    [list u_clocks.u_ctrl_gate.u_cell] BUFx16f_ASAP7_75t_SL]
+lappend figures [format "%-12s %d slow clock nets split" post [llength $split_lines]]
+lappend figures {*}$split_lines
+if {[llength $split_lines]} {
+    detailed_placement
+    read_extraction
+}
+
 repair_design
+if {[catch {repair_timing -setup -setup_margin $post_setup_margin} message]} {
+    lappend figures [format "%-12s setup repair stopped: %s" post $message]
+}
 if {[hold_short $post_hold_margin] < 0} {
     # Reaching the cap ends the repair with RSZ-0060, which is taken as its end.
     if {[catch {repair_timing -hold -hold_margin $post_hold_margin -max_buffer_percent $post_hold_cap} message]} {
@@ -128,50 +152,59 @@ if {[hold_short $post_hold_margin] < 0} {
 detailed_placement
 set_thread_count $threads
 
-# Nets of every added, resized or moved cell lose their wires and are routed again.
-set changed {}
+# Every signal and clock net loses its wires and the whole design is routed
+# again, as in the route stage. Rerouting only the changed nets failed twice:
+# an incremental global route stopped on the detailed routes (GRT-0703), and
+# after a full global route the detailed router crashed in track assignment
+# on the mix of nets with wires and nets with only guides.
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed }
 }
-set nets {}
-foreach name $merged_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $name $net }
-}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-lappend figures [format "%-12s changed %d cells, %d nets rerouted" post [llength $changed] [dict size $nets]]
+lappend figures [format "%-12s changed %d cells; wires of all %d routed nets removed" post $changed $destroyed]
 
-# An incremental global route stops on the detailed routes (GRT-0703), so the
-# whole design is routed globally again, which takes about a minute. The
-# detailed router keeps the wires of every net that still has them.
-global_route -verbose
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4    0.20
+set_global_routing_layer_adjustment M5-M7 0.05
+utl::teeStringBegin
+global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/post_route_congestion.rpt
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+    error "post route: no congestion table after the global route"
+}
+lappend figures [format "%-12s overflow global route %d" post $overflow]
+if {$overflow > 0} {
+    write_report $report_dir/post_route.txt [join $figures \n]
+    error "post route: $overflow overflow left after the global route"
+}
 global_connect
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-if {[dict size $nets]} {
-    utl::teeStringBegin
-    detailed_route -output_drc $report_dir/post_route_drc.rpt -verbose 1
-    utl::teeStringEnd
-    set violations [drt::detailed_route_num_drvs]
-    lappend figures [format "%-12s drc %d" post $violations]
-    if {$violations > 0} {
-        write_report $report_dir/post_route.txt [join $figures \n]
-        error "post route: $violations violations left by the detailed router"
-    }
+utl::teeStringBegin
+detailed_route -output_drc $report_dir/post_route_drc.rpt -verbose 1
+set route_log [utl::teeStringEnd]
+set violations [drt::detailed_route_num_drvs]
+set wire_length [lindex [regexp -all -inline {Total wire length = ([0-9.]+) um} $route_log] end]
+set vias        [lindex [regexp -all -inline {Total number of vias = (\d+)} $route_log] end]
+lappend figures [format "%-12s drc %d  wire length %s um  vias %s" post $violations $wire_length $vias]
+if {$violations > 0} {
+    write_report $report_dir/post_route.txt [join $figures \n]
+    error "post route: $violations violations left by the detailed router"
 }
 if {![design_is_routed -verbose]} {
     error "post route: nets left unrouted"
@@ -188,6 +221,8 @@ foreach corner [dict keys $corners] {
 }
 lappend figures [report_slack "post after"]
 lappend figures [format "%-12s after  %s" post [electrical_misses $report_dir/post_route_electrical.txt]]
+lassign [slow_clock_pins 60] slow_pins slowest
+lappend figures [format "%-12s register clock pins over 60 ps at SS %d, worst %.1f ps" post $slow_pins $slowest]
 lappend figures [report_cells post $block]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/post_route_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/post_route_hold.txt

@@ -14,7 +14,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 
 post-route: $(BUILD_DIR)/post_route.odb
 $(BUILD_DIR)/post_route.stamp: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ $< flow/post_route.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+	@$(STAMP) $@ $< flow/post_route.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/post_route.stamp
 	$(call openroad,post_route,,flow/post_route.tcl)
 	@cat $(BUILD_DIR)/reports/post_route.txt
