@@ -523,6 +523,21 @@ one. The lane gates and the divider gate are ICGx8DC, the storage gates
 ICGx4, all SLVT. The tree is built by the flow, not by the kit's tree
 builder, whose extra stages cost about 30 ps each at SS.
 
+Routing lengthens some clock nets well past the tree stage's estimate, and
+on such nets the wire alone sets the transition, so it is almost the same
+at SS and TT. After routing, each clock net into register clock pins whose
+loads see more than 50 ps at SS is split by place: its driver, a leaf, a
+gate copy or a storage gate copy, is copied for each further cluster of its
+loads and placed among them, so the stage count stays as it was. The copies
+share the driver's inputs, so a copy of a gate is a clone of the same gate.
+The post-route stage, on the first extraction, splits nets into other clock
+cells over 85 ps the same way, gives the divider gate a buffer among its
+loads, and moves each SRAM's clock buffer beside the SRAM's pin. The fix
+stage, on the second extraction, splits only nets into register clock pins
+and gives a slow net into other clock cells a stronger driver of the same
+kind in its place, since copies load the delay buffer above them (the run
+record of the route, section 6).
+
 5. Resets
 =========
 

@@ -6,6 +6,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/reports.tcl
 source scripts/check_common.tcl
+source flow/incremental.tcl
 
 # The base is the routed database with its extraction beside it, one SPEF a
 # corner or one for both.
@@ -46,39 +47,6 @@ proc electrical {label} {
         [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
 }
 
-# Master, place and orientation of every instance, by name
-proc placement_state {block} {
-    set state {}
-    foreach inst [$block getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
-
-# Connected instance pins of every signal net, by name
-proc net_pins {block} {
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-        }]]
-    }
-    return $pins
-}
-
-# Overflow from the congestion table of a verbose global route
-proc route_overflow {label route_log} {
-    global figures
-    if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
-        error "eco: no congestion table after $label"
-    }
-    lappend figures [format "%-12s overflow %-18s %d" eco $label $overflow]
-    if {$overflow > 0} {
-        error "eco: $overflow overflow left after $label"
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Start state
 # ----------------------------------------------------------------------------
@@ -100,6 +68,7 @@ set_global_routing_layer_adjustment M2    0.50
 set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4    0.20
 set_global_routing_layer_adjustment M5-M7 0.05
+global_route -start_incremental
 
 # Changed nets are estimated from their placement, while every other net keeps
 # the base extraction, which is read over the estimate. A database read from
@@ -125,58 +94,21 @@ lappend figures [electrical "eco design"]
 
 # The design repair leaves clock nets alone, and the tree's topology is
 # frozen. A clock cell whose net breaks the slew limit is swapped in place for
-# the next stronger cell of its kind and flavour, for a few passes, since a
-# stronger cell loads the stage above it.
-proc stronger_master {name} {
-    set form {^([A-Z]+)x(\d+)[A-Za-z]*_(ASAP7_75t_\w+)$}
-    if {![regexp $form $name -> kind drive flavour]} { return "" }
-    set best ""
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {![regexp $form [$master getName] -> other_kind other_drive other_flavour]} continue
-            if {$other_kind ne $kind || $other_flavour ne $flavour || $other_drive <= $drive} continue
-            if {$best eq "" || $other_drive < $best_drive} {
-                set best [$master getName]
-                set best_drive $other_drive
-            }
-        }
-    }
-    return $best
-}
-
-set slew_limit [sta::max_slew_check_limit]
-set clock_resized {}
-for {set pass 0} {$pass < 3} {incr pass} {
-    set swapped 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        if {$driver eq "" || $worst <= $slew_limit} continue
-        set stronger [stronger_master [[$driver getMaster] getName]]
-        if {$stronger eq ""} continue
-        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$stronger] 0]
-        dict set clock_resized [$driver getName] $stronger
-        incr swapped
-    }
-    if {!$swapped} break
-}
+# the next stronger cell of its kind and flavour (flow/incremental.tcl).
+set clock_resized [strengthen_clock_drivers [sta::max_slew_check_limit] 1 3]
 lappend figures [format "%-12s clock cells resized %d" eco [dict size $clock_resized]]
 dict for {name master} $clock_resized {
     puts "eco: clock cell $name resized to $master"
 }
 
-# The hold margin covers the estimate on the new nets. Hold buffers are capped
-# at 2% of the instances a mode, and the budget below stops a repair that
-# would disturb more than 3% in all.
-set eco_hold_margin     4
-set eco_setup_margin    2
-set hold_buffer_percent 2
+# The detailed router draws every net again after the repair, which moved
+# repaired paths by up to 12 ps of hold and 23 ps of setup in the base's fix
+# run f04 (run record of the route, section 6), so the margins stand above
+# that. Hold buffers are capped at 1.3% of the instances a mode, and the
+# budget below stops a repair that would disturb more than 3% in all.
+set eco_hold_margin     12
+set eco_setup_margin    20
+set hold_buffer_percent 1.3
 
 # Shift mode holds every gate open and runs ctrl_clk at the clk rate, so some
 # of its hold paths differ from func. Its constraints are read over func's for
@@ -248,91 +180,12 @@ if {$changed_pct > $disturbance_limit_pct} {
 }
 
 # ----------------------------------------------------------------------------
-# Legalisation
+# Legalisation and routing
 # ----------------------------------------------------------------------------
 
-# Cells that kept their place and size are locked, so that only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_state $name]} continue
-    if {[lindex [dict get $start_state $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Wires of changed nets
-# ----------------------------------------------------------------------------
-
-# A net loses its detailed wiring when its pins changed or one of its cells
-# was added, resized or moved, and the router then draws it anew.
-set end_state [placement_state $block]
-set touched {}
-dict for {name pins} [net_pins $block] {
-    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
-        dict set touched $name 1
-    }
-}
-dict for {name state} $end_state {
-    if {[dict exists $start_state $name] && [dict get $start_state $name] eq $state} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-# Every net then loses its wires and the design is routed again in full, as
-# in the base's post-route stage: rerouting only the touched nets stopped the
-# global router on the detailed routes (GRT-0703) or crashed the detailed
-# router on the mix of wired and unwired nets. Routing below M8 is not
-# frozen, and the grid's special nets keep their shapes.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-lappend figures [format "%-12s nets touched %d; wires of all %d routed nets removed" eco [dict size $touched] $destroyed]
-
-utl::teeStringBegin
-global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/eco_congestion.rpt
-route_overflow "eco repair" [utl::teeStringEnd]
-global_connect
-step_done global_route
-write_report $report_dir/eco.txt [join $figures \n]
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-utl::teeStringBegin
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-set route_log [utl::teeStringEnd]
-step_done detailed_route
-
-set violations [drt::detailed_route_num_drvs]
-set wire_length [lindex [regexp -all -inline {Total wire length = ([0-9.]+) um} $route_log] end]
-set vias        [lindex [regexp -all -inline {Total number of vias = (\d+)} $route_log] end]
-lappend figures [format "%-12s drc %d  wire length %s um  vias %s" eco $violations $wire_length $vias]
+route_changes eco $start_state $start_pins $report_dir/eco_drc.rpt
+step_done route
 lappend figures [report_cells eco $block]
 write_report $report_dir/eco.txt [join $figures \n]
-
-if {$violations > 0} {
-    error "eco: $violations violations left by the detailed router"
-}
-if {![design_is_routed -verbose]} {
-    error "eco: nets left unrouted"
-}
 
 write_db $build_dir/route.odb

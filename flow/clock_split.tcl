@@ -15,8 +15,9 @@
 # afterwards holds nothing for them and they are estimated from placement
 # until the next extraction.
 #
-# Needs register_clusters and centre_of (defined here) and place_at from
-# flow/cts_balance.tcl.
+# Needs place_at from flow/cts_balance.tcl. Lines for the run record carry
+# the stage's label.
+set ::clock_split_label post
 
 proc split_register_clusters {iterms limit} {
     if {[llength $iterms] <= $limit} { return [list $iterms] }
@@ -104,7 +105,7 @@ proc split_slow_clock_nets {register_target other_target max_copies fixed_driver
         if {[llength $loads] < 2 && $name ni $fixed_drivers} {
             # A buffer for one load, such as an SRAM's, moves beside it.
             if {![string match BUF* $kind]} {
-                lappend lines [format "%-12s clock net %s of %s: %.1f ps on one load, left as it is" post $net_name $name $worst]
+                lappend lines [format "%-12s clock net %s of %s: %.1f ps on one load, left as it is" $::clock_split_label $net_name $name $worst]
                 continue
             }
             set output [split_new_net $block $name]
@@ -115,7 +116,7 @@ proc split_slow_clock_nets {register_target other_target max_copies fixed_driver
             [$inst getFirstOutput] connect $output
             place_at $inst [split_centre_of $loads]
             if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
-            lappend lines [format "%-12s clock net %s of %s: %.1f ps on one load, driver moved beside it" post $net_name $name $worst]
+            lappend lines [format "%-12s clock net %s of %s: %.1f ps on one load, driver moved beside it" $::clock_split_label $net_name $name $worst]
             continue
         }
         if {$name in $fixed_drivers || !([string match BUF* $kind] || [string match ICG* $kind])} {
@@ -130,7 +131,7 @@ proc split_slow_clock_nets {register_target other_target max_copies fixed_driver
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $output
             lappend lines [format "%-12s clock net %s of %s: %.1f ps on %d loads over %.0f, a buffer among them" \
-                post $net_name $name $worst [llength $loads] $target]
+                $::clock_split_label $net_name $name $worst [llength $loads] $target]
             continue
         }
         # The driver is copied for each further cluster, with the same inputs.
@@ -163,7 +164,7 @@ proc split_slow_clock_nets {register_target other_target max_copies fixed_driver
             incr index
         }
         lappend lines [format "%-12s clock net %s of %s: %.1f ps on %d loads over %.0f, in %d copies" \
-            post $net_name $name $worst [llength $loads] $target [llength $clusters]]
+            $::clock_split_label $net_name $name $worst [llength $loads] $target [llength $clusters]]
         if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
     }
     return $lines

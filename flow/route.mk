@@ -2,7 +2,7 @@
 # route.mk    routing, finish and GDS stage targets
 # ----------------------------------------------------------------------------
 
-.PHONY: route post-route final
+.PHONY: route post-route fix final
 
 KLAYOUT := klayout -zz
 
@@ -19,9 +19,17 @@ $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/post_route.stamp
 	$(call openroad,post_route,,flow/post_route.tcl)
 	@cat $(BUILD_DIR)/reports/post_route.txt
 
+# The last repair on the post-route extraction, rerouting only what changed
+fix: $(BUILD_DIR)/fix.odb
+$(BUILD_DIR)/fix.stamp: $(BUILD_DIR)/post_route.odb FORCE
+	@$(STAMP) $@ $< flow/fix.tcl flow/incremental.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+$(BUILD_DIR)/fix.odb: $(BUILD_DIR)/fix.stamp
+	$(call openroad,fix,,flow/fix.tcl)
+	@cat $(BUILD_DIR)/reports/fix.txt
+
 # The final timing runs one corner a session.
 final: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/post_route.odb FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/fix.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/final_timing.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(call openroad,finish,,flow/finish.tcl)

@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------------
+# fix.tcl    last repair of the base on its extraction, rerouting only changes
+# ----------------------------------------------------------------------------
+
+# The post-route stage repairs on the first extraction and routes the whole
+# design again, globally too, which left setup about 30 ps and hold about
+# 10 ps below what its repair had reached (run record of the route, r04). This
+# stage repairs what that second extraction shows, routes only the changed
+# nets globally, and has the detailed router draw every net again along its
+# global route.
+
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/reports.tcl
+source flow/cts_balance.tcl
+source flow/clock_split.tcl
+source flow/incremental.tcl
+
+read_db $build_dir/post_route.odb
+source flow/parasitics.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source flow/test_enables.tcl
+set_dont_use $dont_use_place
+
+set block [ord::get_db_block]
+set figures {}
+
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4    0.20
+set_global_routing_layer_adjustment M5-M7 0.05
+global_route -start_incremental
+
+# Changed nets are estimated from placement, every other net keeps the
+# extraction of the post-route stage.
+proc read_extraction {} {
+    global corners build_dir
+    estimate_parasitics -placement
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner $build_dir/post_route.spef
+    }
+}
+read_extraction
+
+proc electrical_misses {file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    return [format "slew %d  capacitance %d  fanout %d" [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+proc hold_short {margin} {
+    set worst 0.0
+    foreach corner {ss ff} {
+        set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+        set worst [expr {min($worst, $slack - $margin)}]
+    }
+    return $worst
+}
+
+# The detailed router draws every net again, which moved the repaired paths
+# by up to 23 ps of setup and 12 ps of hold in the run f04 (run record of the
+# route, section 6), so the margins are set above that.
+set fix_max_slew      100
+set fix_hold_margin   15
+set fix_setup_margin  25
+set fix_hold_cap      3
+set clock_register_slew 50
+set clock_other_slew    85
+set clock_split_copies  4
+set_max_transition $fix_max_slew [current_design]
+set_max_fanout     $max_fanout   [current_design]
+
+lappend figures [report_slack "fix before"]
+lappend figures [format "%-12s before %s" fix [electrical_misses $report_dir/fix_electrical_before.txt]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set start_state [placement_state $block]
+set start_pins  [net_pins $block]
+
+set_thread_count $repair_threads
+
+# Only nets into register clock pins are split here. A net into other clock
+# cells gets a stronger driver in place instead: copies of a gate load the
+# delay buffer above them, and in the first fix run splitting such a
+# BUFx4f's net as well put 95 ps more on one branch and broke setup by
+# 155 ps.
+set ::clock_split_label fix
+set split_lines [split_slow_clock_nets $clock_register_slew 1e9 $clock_split_copies \
+    [list u_clocks.u_ctrl_gate.u_cell] BUFx16f_ASAP7_75t_SL]
+lappend figures [format "%-12s %d slow register clock nets split" fix [llength $split_lines]]
+lappend figures {*}$split_lines
+if {[llength $split_lines]} {
+    read_extraction
+}
+
+# The design repair comes first, as in the ECO: a cell swap straight after
+# the extraction is read stops on EST-0104.
+repair_design
+set clock_resized [strengthen_clock_drivers $clock_other_slew 0 3]
+lappend figures [format "%-12s %d clock cells into other clock cells resized" fix [dict size $clock_resized]]
+dict for {name master} $clock_resized {
+    lappend figures [format "%-12s clock cell %s resized to %s" fix $name $master]
+}
+if {[catch {repair_timing -setup -setup_margin $fix_setup_margin} message]} {
+    lappend figures [format "%-12s setup repair stopped: %s" fix $message]
+}
+if {[hold_short $fix_hold_margin] < 0} {
+    if {[catch {repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $fix_hold_cap} message]} {
+        if {$message ne "RSZ-0060"} { error $message }
+        lappend figures [format "%-12s hold repair stopped at its cap of %d%%" fix $fix_hold_cap]
+    }
+}
+set_thread_count $threads
+lappend figures [report_slack "fix repair"]
+
+# ----------------------------------------------------------------------------
+# Route the changes
+# ----------------------------------------------------------------------------
+
+route_changes fix $start_state $start_pins $report_dir/fix_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/fix.spef
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build_dir/fix.spef
+}
+lappend figures [report_slack "fix after"]
+lappend figures [format "%-12s after  %s" fix [electrical_misses $report_dir/fix_electrical.txt]]
+lassign [slow_clock_pins 60] slow_pins slowest
+lappend figures [format "%-12s register clock pins over 60 ps at SS %d, worst %.1f ps" fix $slow_pins $slowest]
+lappend figures [report_cells fix $block]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/fix_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/fix_hold.txt
+write_report $report_dir/fix.txt [join $figures \n]
+
+write_db $build_dir/fix.odb

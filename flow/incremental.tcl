@@ -1,0 +1,235 @@
+# ----------------------------------------------------------------------------
+# incremental.tcl    repair on a routed database, rerouting only what changed
+# ----------------------------------------------------------------------------
+
+# Used by the fix stage of the base (flow/fix.tcl) and by the tapeout ECO.
+# The order follows a routed repair round: global_route -start_incremental
+# right after the database is read, the edits, legalisation with every
+# unchanged cell locked, the wires of each net whose pins changed or whose
+# cells moved destroyed, global_route -end_incremental, detailed_route. Only
+# the changed nets get new global routes; every net is drawn again by the
+# detailed router along its guides.
+# Expects figures, report_dir and label from the caller.
+
+# Master, place and orientation of every instance, by name
+proc placement_state {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+# Connected instance pins of every signal net, by name
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+
+# Overflow from the congestion table of a verbose global route
+proc incremental_overflow {label route_log} {
+    global figures
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+        error "$label: no congestion table after the global route"
+    }
+    lappend figures [format "%-12s overflow global route %d" $label $overflow]
+    if {$overflow > 0} {
+        error "$label: $overflow overflow left after the global route"
+    }
+}
+
+# Legalises the new and resized cells, destroys the wires of every changed
+# net and routes them again. Returns the router's log.
+proc route_changes {label start_state start_pins drc_report} {
+    global figures
+    set block [ord::get_db_block]
+
+    # Cells that kept their place and size are locked, so that only new and
+    # resized cells move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_state $name]} continue
+        set start [dict get $start_state $name]
+        if {[lindex $start 0] ne [[$inst getMaster] getName]} continue
+        if {[lrange $start 1 2] ne [$inst getLocation]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # A net loses its wiring when its pins changed or one of its cells was
+    # added, resized or moved.
+    set touched {}
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    set changed 0
+    dict for {name state} [placement_state $block] {
+        if {[dict exists $start_state $name] && [dict get $start_state $name] eq $state} continue
+        incr changed
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    set destroyed 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    lappend figures [format "%-12s changed %d cells; %d nets rerouted, %d wires removed" $label $changed \
+        [dict size $touched] $destroyed]
+
+    utl::teeStringBegin
+    global_route -end_incremental -verbose -congestion_report_file [file rootname $drc_report]_congestion.rpt
+    incremental_overflow $label [utl::teeStringEnd]
+    global_connect
+
+    # The detailed router crashed (signal 11, before track assignment) on
+    # every database that mixed nets keeping their wires with rerouted ones:
+    # after a full global route in the post-route stage, and after this
+    # incremental one in the first fix run. Every other net therefore loses
+    # its wires too but keeps its global route, so that the router draws it
+    # again along the same guides.
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    lappend figures [format "%-12s wires of the other %d nets removed, their guides kept" $label $cleared]
+
+    # The router can stop on a pin without an access point (DRT-1231), on a
+    # net that the repair left alone. Such nets lose their wires too, and the
+    # route runs again.
+    set route_log ""
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} break
+        if {$message ne "DRT-1231" || $attempt == 3} {
+            error $message
+        }
+        set access_nets {}
+        foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
+            foreach word [split [string map {\\ ""} $line] " (),"] {
+                set net [$block findNet $word]
+                if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+                    set inst [$block findInst $inst_name]
+                    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+                        set net [[$inst findITerm $pin_name] getNet]
+                    }
+                }
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set access_nets [$net getName] $net
+                }
+            }
+        }
+        if {![dict size $access_nets]} {
+            error "$label: DRT-1231 names no net that could be rerouted"
+        }
+        dict for {name net} $access_nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        lappend figures [format "%-12s route attempt %d stopped on DRT-1231, %d nets rerouted" $label $attempt \
+            [dict size $access_nets]]
+    }
+
+    set violations [drt::detailed_route_num_drvs]
+    set wire_length [lindex [regexp -all -inline {Total wire length = ([0-9.]+) um} $route_log] end]
+    set vias        [lindex [regexp -all -inline {Total number of vias = (\d+)} $route_log] end]
+    lappend figures [format "%-12s drc %d  wire length %s um  vias %s" $label $violations $wire_length $vias]
+    if {$violations > 0} {
+        error "$label: $violations violations left by the detailed router"
+    }
+    if {![design_is_routed -verbose]} {
+        error "$label: nets left unrouted"
+    }
+    return $route_log
+}
+
+# ----------------------------------------------------------------------------
+# Clock drivers
+# ----------------------------------------------------------------------------
+
+# The next stronger cell of the same kind and flavour, or nothing
+proc stronger_master {name} {
+    set form {^([A-Z]+)x(\d+)[A-Za-z]*_(ASAP7_75t_\w+)$}
+    if {![regexp $form $name -> kind drive flavour]} { return "" }
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![regexp $form [$master getName] -> other_kind other_drive other_flavour]} continue
+            if {$other_kind ne $kind || $other_flavour ne $flavour || $other_drive <= $drive} continue
+            if {$best eq "" || $other_drive < $best_drive} {
+                set best [$master getName]
+                set best_drive $other_drive
+            }
+        }
+    }
+    return $best
+}
+
+# Swaps the driver of each clock net whose loads see more than limit ps for
+# the next stronger cell in place, for up to passes rounds, since a stronger
+# cell loads the stage above it. With registers 0, only nets into other
+# clock cells are judged. Returns the resized cells and their new masters.
+proc strengthen_clock_drivers {limit registers passes} {
+    set block [ord::get_db_block]
+    set resized {}
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set swapped 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+            set driver ""
+            set worst 0.0
+            set has_register 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || (![string match BUF* [$master getName]] && \
+                        ![string match ICG* [$master getName]])} {
+                    set has_register 1
+                }
+                set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                if {$pin eq "NULL" || $pin eq ""} continue
+                set slew [get_property $pin slew_max]
+                if {$slew eq "" || $slew eq "INF"} continue
+                set worst [expr {max($worst, $slew)}]
+            }
+            if {$driver eq "" || $worst <= $limit || ($has_register && !$registers)} continue
+            set stronger [stronger_master [[$driver getMaster] getName]]
+            if {$stronger eq ""} continue
+            replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$stronger] 0]
+            dict set resized [$driver getName] $stronger
+            incr swapped
+        }
+        if {!$swapped} break
+    }
+    return $resized
+}
