@@ -38,20 +38,21 @@ its sign-off run holds.
 
 ``clk`` enters at the southeast corner, from the clock tap that also feeds the
 neighboring engine. The insertion delay and skew inside the block, measured
-from the pin over every register and macro clock pin of the route r03 with
-its extracted parasitics, are given below. The neighbor engines must balance
-to these figures. The limits are 350 ps on ``clk`` and 420 ps on
-``ctrl_clk``, with 80 ps of skew, and the ``clk`` figures miss them. The
-same tree routed in r02 read 366.8 ps and 93.8 ps at SS, so these figures
-move with the route by some tens of picoseconds.
+from the pin over every register and macro clock pin of the fix run f04
+with its extracted parasitics, are given below. The neighbor engines must
+balance to these figures. The limits are 350 ps on ``clk`` and 420 ps on
+``ctrl_clk``, with 80 ps of skew, and the ``clk`` figures at SS miss them.
+The same tree read 396.4 ps and 124.8 ps at SS on the route r03 and
+366.8 ps and 93.8 ps on r02, so these figures move with the route by some
+tens of picoseconds. The database f04 fails the routing check (section 9).
 
 ==============  ======  =============  ============  ==========
 Clock           Corner  Insertion      Earliest      Skew
 ==============  ======  =============  ============  ==========
-``clk``         SS      396.4 ps       271.6 ps      124.8 ps
-``clk``         FF      290.3 ps       185.0 ps      105.4 ps
-``ctrl_clk``    SS      335.0 ps       295.9 ps      39.2 ps
-``ctrl_clk``    FF      247.5 ps       212.6 ps      34.9 ps
+``clk``         SS      370.7 ps       272.5 ps      98.2 ps
+``clk``         FF      258.3 ps       184.1 ps      74.2 ps
+``ctrl_clk``    SS      308.9 ps       284.1 ps      24.8 ps
+``ctrl_clk``    FF      217.2 ps       193.9 ps      23.3 ps
 ==============  ======  =============  ============  ==========
 
 ``ctrl_phase`` comes from the chip's clock generator, synchronous to ``clk``.
@@ -163,15 +164,16 @@ late change (hold uncertainty 10 ps, transition 100 ps, at most 3% of the
 instances changed) and is the one taped out. Both have the same pins and
 outline.
 
-Neither is signed off. The base route r03 misses setup by 17.3 ps at SS on
-four endpoints and hold by 22.6 ps at FF on 24, with 78 pins over the
-150 ps transition limit and 85 clock pins over 60 ps at TT, because the
-post-route stage that repairs them on the extracted parasitics stops in the
-router. The ECO, which reroutes the same way, has not been run on a routed
-base, so its figures before and after are not available. The static drop
-is 2.40% on VDD and 2.43% on VSS and the power on the random-payload
-workload 59.0 mW. The open items are kept in the README and in
-``signoff/pending``.
+Neither is signed off. The base database of the current flow (fix run
+f04, sign-off run so05) misses setup by 11.4 ps at SS on three endpoints
+and hold by 5.6 ps at FF on two, with 17 pins over the 150 ps transition
+limit; its clock pins meet 60 ps at TT. Its routing, drawn a second time
+by the post-route and fix stages, fails the routing, DRC and LVS checks,
+whose cause is not yet found; the route r03, drawn once, passed them. The
+ECO, which reroutes the same way, has not been run on a routed base, so
+its figures before and after are not available. The static drop is 2.42%
+and the power on the random-payload workload 59.2 mW. The open items are
+kept in the README and in ``signoff/pending``.
 
 10. Hand-off views
 ==================

@@ -44,6 +44,12 @@ sc07   d265b1b  scan sim     4, routed r02   --      --      --      --        -
 so03   d265b1b  sign-off     4, whole run    -392.2  -13439  -17.5   --        --     --          signoff.rst
 r03    9685ff1  route, GDS   4, func hold    -17.3   -35.8   -22.6   0         0      68,011      route.rst
 so04   285cae8  sign-off     4, whole run    -17.3   -35.8   -22.6   --        pass   --          signoff.rst
+r04    02a6d20  post-route   4, reroute all  -28.2   -80.3   -6.9    0         fails  69,490      route.rst
+f01    --       fix          4, kept wires   --      --      --      0         crash  --          route.rst
+f02    --       fix          4, split all    -154.7  -1526   -93.9   0         --     69,820      route.rst
+f04    cc25fec  fix          4, margins 8/6  -11.4   -20.8   -5.6    0         fails  69,807      route.rst
+so05   cc25fec  sign-off     4, whole run    -11.4   -20.8   -5.6    --        fail   --          signoff.rst
+f05    cc25fec  fix          4, big margins  +23.0   0       -16.9   0         --     70,006      route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -58,6 +64,11 @@ placement of the frozen outline, 309.74 x 194.94 um. c06 was stopped in its
 balance, and its figures are the branch spans of clock_tree.rst section 5.
 r02 was finished and streamed without its post-route repair, which stopped
 in the router (route.rst, section 4), so its slack is the extracted slack of
-the final timing and of so03. sc07 flushed all eight chains of r02 with
+the final timing and of so03. r04, f02, f04 and f05 give the stages' own
+timing on their extraction; "fails" in the DRC column of r04 and f04 is the
+``routing`` check of sign-off (route.rst, section 6). f04 ran the fix
+stage of commit cc25fec with the margins of 8 ps setup and 6 ps hold and
+the 2% hold cap that it had before that commit raised them. f01 and f02 ran
+versions of the fix stage that were not committed. sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

@@ -38,20 +38,27 @@ estimated. It then repairs in this order:
 - design rules to 100 ps (``repair_design``)
 - clock cells whose net is still over the limit, each swapped in place for
   the next stronger cell of its kind and flavour, for up to three passes
-- hold at a margin of 4 ps over the 10 ps uncertainty, first in ``func`` and
+- hold at a margin of 12 ps over the 10 ps uncertainty, first in ``func`` and
   then with the ``shift`` constraints read over them, with the test enable
   freed so that the clock passes the gates and the scan enable held, so
   that shift-mode buffers land on the chains
 - design rules and hold once more, since each can undo some of the other
 
-Hold repair keeps 2 ps of setup margin and is capped at 2% of the instances
-a pass. The step stops before legalisation when more than 3% of the base's
+Hold repair keeps 20 ps of setup margin and is capped at 1.3% of the
+instances a pass. A setup repair in ``func`` comes last, by resizing and
+buffering without pin swaps or gate clones. The step stops before legalisation when more than 3% of the base's
 cells have been added, resized or removed. Every unchanged cell is then
 locked for ``detailed_placement``, so that only new and resized cells move.
 Each net whose pins changed, or one of whose cells was added, resized or
-moved, loses its detailed wiring, and the incremental global route and the
-detailed route draw it again. The detailed route is repeated on the nets
-that the router names when it stops with DRT-1231.
+moved, loses its detailed wiring and gets a new incremental global route.
+Every other net then loses its wiring too but keeps its global route, and
+the detailed router draws the whole design again along those guides,
+because the router crashed on every database that mixed wired and unwired
+nets (route.rst, sections 4 and 6). The detailed route is repeated on the
+nets that the router names when it stops with DRT-1231. The hold repair
+keeps 12 ps of margin and the last setup repair 20 ps, above the 12 to
+23 ps that a new detailed route moved repaired paths in the base's fix run
+f04.
 
 ``eco/finish.tcl`` places fill, renames nets that share a cell's name,
 checks routing, antennas and the grid, writes the database, DEF and
@@ -124,35 +131,69 @@ still has clock nets named like their drivers (``clk_hub``), whose SPEF
 nodes the reader could not place (STA-1652), so those nets had no
 parasitics there. The finish stages rename such nets before extraction.
 
-4. Run on the routed base
+4. Trial t02 on the route r03
+=============================
+
+``eco/eco.tcl`` of commit 02a6d20 ran on the finished route r03
+(``ECO_BASE`` at its ``final.odb`` and SPEF, in a folder of its own) up to
+its global route, and was stopped before the detailed route. That version
+routed every net again in full after the repair; the committed one starts
+an incremental global route as the base's fix stage does
+(``flow/incremental.tcl``), and repairs with margins of 12 ps of hold and
+20 ps of setup, which this trial did not use (it had 4 and 2 ps).
+
+.. code-block:: text
+
+   eco base     ss  setup wns    -17.3  tns      -35.8  hold wns    -51.2  tns     -288.3
+   eco base     ff  setup wns    202.9  tns        0.0  hold wns    -27.7  tns     -537.6
+   eco base     slew over limit  2103  worst  219.4 ps  capacitance 0  fanout 0
+   eco design   slew over limit    93  worst  217.4 ps  capacitance 0  fanout 0
+   eco          clock cells resized 6
+   eco func hold ff  setup wns    202.9  tns        0.0  hold wns      4.0  tns        0.0
+   eco shift hold ff  setup wns    887.3  tns        0.0  hold wns      4.0  tns        0.0
+   eco repair   ss  setup wns      2.0  tns        0.0  hold wns      7.8  tns        0.0
+   eco repair   ff  setup wns    202.1  tns        0.0  hold wns      4.0  tns        0.0
+   eco repair   slew over limit    86  worst  217.4 ps  capacitance 0  fanout 0
+   eco          changed before legalisation 922 of 68011 cells, 1.36%
+   eco          overflow eco repair         0
+
+The figures are at the tapeout limits (10 ps hold uncertainty, 100 ps
+transition) on r03's extraction, before any new route. The repair closed
+hold at both corners in both modes with 1.36% of the cells changed, and the
+setup repair added for this run brought SS setup from -19.4 ps to +2.0 ps.
+The 86 transition misses left are nets behind the kit's strongest clock
+gate (ICGx8DC) and the ``ctrl_clk`` middle buffers' inputs, which the base's
+post-route stage now splits or buffers (design specification, section 4.3).
+
+5. Run on the routed base
 =========================
 
-The ECO has not run on a routed base. Its global and detailed route after
-the repair is the step that stops in the post-route stage of the base flow
-(route.rst, sections 4 and 5), so it was not started on r03. The base column
-below gives r03 and its sign-off run so04. The ECO column is left empty
-until the run is made.
+The ECO has not run on a routed base to the end. Its detailed route draws
+every net again, and every database that the router drew a second time in
+this flow fails the ``routing``, ``drc`` and ``lvs`` checks
+(route.rst, section 6; signoff.rst, section 7). The base column below gives
+the fix run f04 and its sign-off run so05; the ECO column stays empty until
+the run is made.
 
 ==============================  ==========  ==========  ==========
 Figure                          Base        ECO         Limit
 ==============================  ==========  ==========  ==========
-Setup WNS / TNS, SS, ``func``   -17.3 ps    --          0
-Setup WNS / TNS, SS, ``shift``  --          --          0
-Hold WNS / TNS, SS, ``func``    -10.4 ps    --          0
-Hold WNS / TNS, FF, ``func``    -22.6 ps    --          0
-Hold WNS / TNS, SS, ``shift``   --          --          0
-Hold WNS / TNS, FF, ``shift``   --          --          0
-Max transition, SS              219 ps      --          100 ps
-Fanout, worst                   --          --          24
-Clock pin slew, TT              148.2 ps    --          60 ps
-``clk`` insertion / skew, SS    396 / 125   --          350 / 80 ps
-IR drop VDD / VSS               2.40/2.43%  --          3%
-Cells, cell area                68,011      --
-Hold buffer area share          4.41%       --          8%
+Setup WNS, SS, ``func``         -11.4 ps    --          0
+Hold WNS, FF, ``func``          -5.6 ps     --          0
+Max transition, SS              224.8 ps    --          100 ps
+Fanout                          met         --          24
+Clock pin slew, TT              49.8 ps     --          60 ps
+``clk`` insertion / skew, SS    371 / 98    --          350 / 80 ps
+IR drop                         2.42%       --          3%
+Cells                           69,807      --
+Hold buffer area share          4.93%       --          8%
 Added / resized / moved         --          --          3%
 ==============================  ==========  ==========  ==========
 
-5. Not checked
+The base column is at the base limits (5 ps hold uncertainty, 150 ps
+transition); at the tapeout limits it would read worse.
+
+6. Not checked
 ==============
 
 The detailed route of the ECO, its DRT-1231 retry on a real router stop,

@@ -174,3 +174,135 @@ and the hold buffers fell from 9,950 (6.96% of the cell area) to 6,137
 ps of ``clk`` insertion and 124.8 ps of skew at SS, against 366.8 and 93.8,
 and 85 clock pins over 60 ps at TT against 56, so the clock nets' global
 routes vary from run to run by more than the tree's balance allows for.
+
+6. Post-route and fix stages on r03 (r04)
+=========================================
+
+r04 is the route r03 taken through the post-route stage of commit 02a6d20
+and then the new fix stage (``flow/fix.tcl``), on eight threads.
+
+Post-route
+----------
+
+The stage extracts r03, splits slow clock nets by place (a driver copy for
+each further cluster of loads, placed among them, so that no stage is
+added; the divider gate, which defines ``ctrl_clk``, gets a buffer among its
+loads instead; an SRAM's own clock buffer moves beside its pin), removes
+hold buffers on failing setup paths, repairs design rules to 100 ps, setup
+with a 10 ps margin and hold with an 8 ps margin on the extraction, and
+then routes the whole design again, globally and in detail. Rerouting only
+the changed nets had crashed the router twice (section 4). The full
+reroute ran clean.
+
+.. code-block:: text
+
+   post before  ss  setup wns    -17.3  tns      -35.8  hold wns    -46.2  tns     -159.7
+   post before  ff  setup wns    202.9  tns        0.0  hold wns    -22.7  tns     -223.2
+   post         before slew 2103  capacitance 0  fanout 0
+   post         5 hold buffers on failing setup paths removed
+   post         42 slow clock nets split
+   post         changed 3504 cells; wires of all 69977 routed nets removed
+   post         overflow global route 0
+   post         drc 0  wire length 811033 um  vias 815233
+   post after   ss  setup wns    -28.2  tns      -80.3  hold wns     -1.7  tns       -1.7
+   post after   ff  setup wns    189.0  tns        0.0  hold wns     -6.9  tns       -9.0
+   post         after  slew 817  capacitance 0  fanout 0
+   post         register clock pins over 60 ps at SS 22, worst 117.5 ps
+   post         cells  69490  area    10448 um2  slvt   3.0%  utilisation  52.0%
+
+(The slew count is against the stage's own target of 100 ps.) The repair
+had reached +10.0 ps of setup and +8.0 ps of hold with its margins; the new
+global and detailed routes took about 30 ps of setup and 10 ps of hold of
+that back, so a repair followed by a whole new route cannot close by
+itself.
+
+Fix
+---
+
+The fix stage repairs what the post-route extraction shows and routes only
+the changed nets globally (``global_route -start_incremental`` after the
+database is read, ``-end_incremental`` after legalisation with every
+unchanged cell locked), as the ECO does (``flow/incremental.tcl``).
+
+- f01 kept the wires of the unchanged nets. The detailed router ended with
+  a segmentation fault before track assignment, as in section 4, so the
+  router fails on any mix of wired and unwired nets here. Every net now
+  loses its wires after the global route and is drawn again along its
+  guides, which keep the global routes of the unchanged nets.
+- f02 split every slow clock net again, including those of the balance's
+  BUFx4f delay buffers above gate copies that the post-route stage had
+  split. That put 95 ps more on the branch of lane 0's gate copies in
+  region 5 (``clk_delay_102_split1`` at 146 ps of slew), and setup fell to
+  -154.7 ps and hold to -103.9 ps. Nets into other clock cells now get a
+  stronger driver in place instead, and only nets into register clock pins
+  are split.
+- f04 split only nets into register clock pins (18) and gave the four slow
+  delay buffers above the post-route stage's gate copies a stronger cell
+  (``clk_delay_102`` and ``clk_delay_131`` BUFx8, ``clk_delay_75`` and
+  ``clk_delay_193`` BUFx6f). The repair reached +11.7 ps of setup and
+  +6.1 ps of hold with margins of 8 and 6 ps; the detailed router, drawing
+  every net again along the same guides, then took 23 ps of setup and
+  12 ps of hold of that back:
+
+.. code-block:: text
+
+   fix before   ss  setup wns    -28.2  tns      -80.3  hold wns     -1.7  tns       -1.7
+   fix before   ff  setup wns    191.2  tns        0.0  hold wns     -6.9  tns       -9.0
+   fix          4 clock cells into other clock cells resized
+   fix repair   ss  setup wns     11.7  tns        0.0  hold wns     21.6  tns        0.0
+   fix repair   ff  setup wns    191.2  tns        0.0  hold wns      6.1  tns        0.0
+   fix          changed 382 cells; 727 nets rerouted, 399 wires removed
+   fix          overflow global route 0
+   fix          wires of the other 71093 nets removed, their guides kept
+   fix          drc 0  wire length 813244 um  vias 822587
+   fix after    ss  setup wns    -11.4  tns      -20.8  hold wns     17.7  tns        0.0
+   fix after    ff  setup wns    193.0  tns        0.0  hold wns     -5.6  tns       -9.2
+   fix          register clock pins over 60 ps at SS 0, worst 0.0 ps
+   fix          cells  69807  area    10486 um2  slvt   3.1%  utilisation  52.1%
+
+  A check on the same edits showed that no net that kept its wires had its
+  guides changed by the incremental global route, so the router's crash on
+  mixed databases does not come from stale guides; its cause is not known.
+
+- f05, the fix stage of commit cc25fec, raised the margins to 25 ps of
+  setup and 15 ps of hold and the hold cap to 3%. The repair reached
+  +25.7 ps and +15.0 ps; after the new detailed route setup held at
+  +23.0 ps, but hold at FF fell by 32 ps to -16.9 ps on the stage's own
+  extraction. The router's changes are not a steady offset that a margin
+  covers. f05 was not finished or signed off, because of the finding below.
+
+.. code-block:: text
+
+   fix repair   ss  setup wns     25.7  tns        0.0  hold wns     29.2  tns        0.0
+   fix repair   ff  setup wns    191.2  tns        0.0  hold wns     15.0  tns        0.0
+   fix          changed 612 cells; 1176 nets rerouted, 649 wires removed
+   fix          drc 0  wire length 809141 um  vias 821084
+   fix after    ss  setup wns     23.0  tns        0.0  hold wns     12.7  tns        0.0
+   fix after    ff  setup wns    191.1  tns        0.0  hold wns    -16.9  tns      -50.8
+   fix          cells  70006  area    10501 um2  slvt   3.1%  utilisation  52.1%
+
+Routing check
+-------------
+
+The sign-off run so05 on f04 (runs/signoff.rst, section 7) fails the
+``routing`` and ``drc`` checks with tens of thousands of minimum-area,
+corner-spacing and via-enclosure misses, although the detailed router
+reported none. A ``--only routing`` run on the route r03 passes, and one on
+the post-route database fails the same way, so every database that the
+router drew again after its wires were removed is broken, whether the
+global route was full (post-route) or incremental (fix). Its cause has not
+been found; stale pin access data kept in the database from the first
+detailed route is one candidate that has not been tested. The post-route
+and fix stages stay in the flow, because they close the clock pin slew
+and most of the slack, but their database cannot be signed off until this
+is solved.
+
+Own checks on f04
+-----------------
+
+``check-clock-tree`` reads 370.7 ps of ``clk`` insertion and 98.2 ps of
+skew at SS (r03: 396.4 and 124.8), and passes at FF. ``scan-sim`` fails
+before simulating: after the split, two lock-up latches are clocked from a
+sibling copy of the gate that clocks the register they serve, and the
+chain tracer requires the same driver. ``check-utilization``, ``check-vt``,
+``check-hold-buffers``, ``check-xprop`` and ``check-power-sources`` pass.

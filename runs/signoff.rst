@@ -163,3 +163,58 @@ The static drop is 2.40% on VDD and 2.43% on VSS, and power 59.0 mW.
 ``record`` fails because the core, die, slack, endpoint and wire length
 figures differ from those of so01 in ``runs/signoff.csv``, which is rewritten
 only once a run passes. DRC passed on the same sample of windows.
+
+7. Run so05
+===========
+
+so05 ran the whole configuration of commit cc25fec on the database of the
+fix run f04 (route.rst, section 6): the route r03 taken through the
+post-route stage and the fix stage, with the fix stage's margins of f04
+(8 ps setup, 6 ps hold). The verdict is **SIGNOFF FAIL**.
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/SS: 17 pins over; worst wire25118/A 0.2248 ns (at most 0.15), _75093_/A 0.2051 ns
+   OPEN  slack        33 of 36 items passed
+           fail setup/func/SS: -0.011361 ns (at least 0), g_lane[0].u_lane.u_compare.length_mask_q[16]_reg/QN
+                to g_lane[0].u_lane.u_compare.match_count_q[11]_reg/D; 3 of 25234 endpoints miss
+           fail hold/func/FF: -0.005599 ns (at least 0), g_lane[0].u_lane.u_compare.stage_length_q[18]_reg/QN
+                to g_lane[0].u_lane.u_compare.length_mask_q[30]_reg/D; 2 of 25232 endpoints miss
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS: on M2 at
+                56.994 33.597 um, on M2 at 56.994 69.237 um, ...
+   FAIL  clocks       16 of 17 items passed
+           fail pending/slew/*: nothing fails under the pending row pme:clocks:slew/*: remove the row
+   FAIL  drc          2 of 8 items passed
+           fail rule/M2.S.6: 553 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 2421 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+           fail rule/V1.M2.EN.2: 31105 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   FAIL  routing      5 of 15 items passed
+           fail rules/Corner_Spacing/M2: 947 ...
+           fail rules/Corner_Spacing/M3: 4990 ...
+           fail rules/Min_Area/M2: 22626 ...
+
+   SIGNOFF FAIL pme (not signed off): 22 passed; failed: routing, drc, lvs, clocks, record;
+   open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Against so04 on r03, the clock pin slew is met (49.8 ps at TT against
+60 ps, so the ``clocks`` row of ``signoff/pending`` is to be removed), the
+transition misses fell from 78 pins to 17 (worst 224.8 ps, at the input
+of the repeater ``wire25118``; which stage inserted it was not traced), setup from
+-17.3 ps on 4 endpoints to -11.4 ps on 3, and hold from -22.6 ps on 24
+endpoints to -5.6 ps on 2. Equivalence holds with the split clock cells.
+The static drop is 2.42%, and power 59.2 mW.
+
+The routed database itself is broken, though. The router reported no
+violation, but the ``routing`` and ``drc`` checks find tens of thousands of
+minimum-area, corner-spacing and via-enclosure misses, and five M2 shapes of
+the database are missing from the GDS. A ``--only routing`` run on the
+databases before each stage (configurations that only point ``[files]`` at
+them, not kept) reads the route r03 clean (6 of 6 items) and the
+post-route database already broken (5 of 20 items, 22,530 minimum-area
+misses on M2), so the breakage comes from routing a database again in
+detail after its wires were removed, not from the fix stage's edits. Its
+cause is not known. Until it is found, the flow's post-route and fix
+stages give a database that cannot be signed off, and the ECO, which
+reroutes the same way, has not been run.
