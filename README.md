@@ -73,9 +73,8 @@ Closed:
 - Each own check is seen to fail on its bad input (`make check-scripts-fail`
   passes on commit e6a47fd, with the new table, idle-gate and lock-up latch
   cases).
-- CI (`.ci/run`, the test command `make ci`) passed from a fresh clone with
-  an empty HOME in about 10 minutes on commit e1ea7d2; see the CI line
-  below for the latest commit.
+- CI (`.ci/run`, the test command `make ci`) passes from a fresh clone with
+  an empty HOME in 6 minutes 48 seconds on commit cc25fec.
 - The tapeout ECO stage, its sign-off configuration `signoff/pme_eco.toml`,
   its disturbance check with a failing case, and the hand-off views
   (`make eco`, `make signoff-eco`, `make views`). The ECO's repair and
