@@ -30,9 +30,12 @@ meets the clock pin slew, but the detailed router's second drawing of the
 design breaks the routing: `routing` and `drc` find tens of thousands of
 minimum-area, corner-spacing and via-enclosure misses that the router did
 not report, and `lvs` misses five M2 shapes in the GDS. The route r03,
-drawn once, passes all three (so04). The cause is not found, so neither the
-base nor the tapeout ECO, which reroutes the same way, can be signed off
-yet. The ECO has not been run on a routed base.
+drawn once, passes all three (so04). A trial that routed r03's design
+again from its DEF in a fresh session passed the routing check, so the
+cure is to run the second detailed route on a fresh database
+(`runs/route.rst`, section 6); it is not yet built into the flow. Until it
+is, neither the base nor the tapeout ECO, which reroutes the same way, can
+be signed off. The ECO has not been run on a routed base.
 
 **RTL freeze.** The RTL is frozen as it stands in commit 2358c6a and has not
 changed since. The outline of 309.74 x 194.94 um and the pin order are
@@ -86,7 +89,8 @@ Open, each with its figure in `signoff/pending` and the run records:
 - **Routing after a second detailed route**: the post-route and fix
   stages' databases fail `routing`, `drc` and `lvs` (so05; `runs/route.rst`
   and `runs/signoff.rst`, sections 6 and 7). This blocks the base and the
-  ECO alike.
+  ECO alike. Routing from a fresh database read from DEF passed the
+  routing check in a trial (`runs/trials/`), and is the next change.
 - **Setup**: -11.4 ps at SS on 3 endpoints of lane 0's compare (so05).
 - **Hold**: -5.6 ps at FF on 2 endpoints (so05). Each new detailed route
   moves the repaired paths by 12 to 32 ps of hold, so no margin has held.
@@ -190,7 +194,7 @@ e6a47fd). Their results on the fix run f04 are listed below.
 | `flow/` | Yosys and OpenROAD scripts, one a stage, driven by the Makefile |
 | `scripts/` | the project's own checks of targets that `signoff` does not measure |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table, run records, `signoff.csv`, placement and routed pictures |
+| `runs/` | run table, run records, `signoff.csv`, placement and routed pictures, and the scripts of one-off trials (`runs/trials/`) |
 
 ## Tools
 
