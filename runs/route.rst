@@ -291,20 +291,24 @@ reported none. A ``--only routing`` run on the route r03 passes, and one on
 the post-route database fails the same way, so every database that the
 router drew again after its wires were removed is broken, whether the
 global route was full (post-route) or incremental (fix). Its cause has not
-been found in the router itself, but one trial points at the database.
-r03's wires were removed and the database written as DEF; a new session
-read the LEFs and that DEF, routed globally and in detail with the route
-stage's adjustments on eight threads (0 violations), and a ``--only
-routing`` run on the result passes (6 of 6 items, 805,730 um of wire).
-Routing the same design from a fresh database is clean, so something that
-the database keeps from its first detailed route, such as the pin access
-data that the router stores there, breaks the second one. The post-route
-and fix stages stay in the flow, because they close the clock pin slew
-and most of the slack, but their database cannot be signed off until
-their detailed route runs on a fresh database in this way. The trial's
-two sessions are ``runs/trials/reroute_from_def_1.tcl`` and ``_2.tcl``;
-the step is still to be built into ``flow/incremental.tcl`` and the
-post-route stage.
+been found. Two trials on r03 without any edit both pass a ``--only
+routing`` run (6 of 6 items):
+
+- d01: r03's wires removed, the database written as DEF, and a new session
+  that read the LEFs and that DEF routed it globally and in detail with the
+  route stage's adjustments on eight threads (0 violations, 805,730 um of
+  wire; ``runs/trials/reroute_from_def_1.tcl`` and ``_2.tcl``);
+- d02: r03's wires removed and the design routed again globally and in
+  detail in the same session, on six threads (0 violations, 806,220 um;
+  ``runs/trials/reroute_same_session.tcl``).
+
+So a second detailed route as such is clean, and the breakage comes with
+the repair sessions: their edits (clock splits, repeaters, hold buffers,
+legalisation) or what they leave in the database (renamed nets, the
+extraction's parasitic data, the read SPEF). Which one has not been found.
+The post-route and fix stages stay in the flow, because they close the
+clock pin slew and most of the slack, but their database cannot be signed
+off until this is solved.
 
 Own checks on f04
 -----------------

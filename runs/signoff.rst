@@ -213,8 +213,10 @@ the database are missing from the GDS. A ``--only routing`` run on the
 databases before each stage (configurations that only point ``[files]`` at
 them, not kept) reads the route r03 clean (6 of 6 items) and the
 post-route database already broken (5 of 20 items, 22,530 minimum-area
-misses on M2), so the breakage comes from routing a database again in
-detail after its wires were removed, not from the fix stage's edits. Its
-cause is not known. Until it is found, the flow's post-route and fix
+misses on M2), so the breakage is already there after the post-route
+stage. r03 routed a second time without edits passes, in the same session
+and from DEF in a fresh one (trials d01 and d02, route.rst, section 6), so
+it comes with the repair sessions rather than with a second route as such.
+Its cause is not known. Until it is found, the flow's post-route and fix
 stages give a database that cannot be signed off, and the ECO, which
 reroutes the same way, has not been run.
