@@ -52,6 +52,7 @@ so05   cc25fec  sign-off     4, whole run    -11.4   -20.8   -5.6    --        f
 f05    cc25fec  fix          4, big margins  +23.0   0       -16.9   0         --     70,006      route.rst
 d01    --       trial route  4, from DEF     --      --      --      0         pass   --          route.rst
 d02    --       trial route  4, one session  --      --      --      0         pass   --          route.rst
+f06    --       fix          4, DEF reroute  +23.3   0       -17.8   0         fails  70,006      route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -71,7 +72,8 @@ timing on their extraction; "fails" in the DRC column of r04 and f04 is the
 ``routing`` check of sign-off (route.rst, section 6). f04 ran the fix
 stage of commit cc25fec with the margins of 8 ps setup and 6 ps hold and
 the 2% hold cap that it had before that commit raised them. f01 and f02 ran
-versions of the fix stage that were not committed. d01 routed r03's design
+versions of the fix stage that were not committed, and f06 the patch kept
+in ``runs/trials/``. d01 routed r03's design
 again from its DEF in a fresh session and d02 in the same session, both
 without edits (``runs/trials/``); their DRC column is the ``routing`` check
 of sign-off. sc07 flushed all eight chains of r02 with

@@ -304,8 +304,25 @@ routing`` run (6 of 6 items):
 
 So a second detailed route as such is clean, and the breakage comes with
 the repair sessions: their edits (clock splits, repeaters, hold buffers,
-legalisation) or what they leave in the database (renamed nets, the
-extraction's parasitic data, the read SPEF). Which one has not been found.
+resized cells, legalisation) or what they leave in the database (renamed
+nets, the extraction's parasitic data, the read SPEF).
+
+- f06 ran the fix stage of commit b7940d9 with its detailed route moved to
+  a fresh session that read the repaired design from DEF and the guides
+  from a file (``runs/trials/fix_reroute_from_def.patch``, not applied).
+  The repair repeated f05's exactly (+25.7 ps setup, +15.0 ps hold); after
+  the route setup read +23.3 ps and hold at FF -17.8 ps on the stage's own
+  extraction. Its ``--only routing`` run still fails (5 of 19 items; 22,538
+  minimum-area misses on M2 and 5,062 corner-spacing misses on M3), with
+  the first misses on the same nets at the same places as in the
+  post-route database (``_00001_`` at 230.049 44.325 um, ``_00006_`` at
+  229.941 47.295 um).
+
+So what the session leaves in the database is ruled out too: the misses
+come with the edited design itself, and since the same nets fail at the
+same places after the post-route stage and after the fix stage, most of
+them come from the post-route stage's edits. Finding which edit is the next
+step.
 The post-route and fix stages stay in the flow, because they close the
 clock pin slew and most of the slack, but their database cannot be signed
 off until this is solved.

@@ -32,8 +32,10 @@ minimum-area, corner-spacing and via-enclosure misses that the router did
 not report, and `lvs` misses five M2 shapes in the GDS. The route r03,
 drawn once, passes all three (so04), and so does r03's design routed a
 second time without edits, in the same session or from DEF in a fresh one
-(trials d01 and d02, `runs/route.rst`, section 6). The breakage therefore
-comes with the repair sessions, and its cause is not yet found. Until it
+(trials d01 and d02, `runs/route.rst`, section 6), while the fix stage's
+edited design routed from DEF in a fresh session still fails (f06). The
+breakage therefore comes with the repairs' edits, mostly those of the
+post-route stage, and which edit causes it is not yet found. Until it
 is, neither the base nor the tapeout ECO, which reroutes the same way, can
 be signed off. The ECO has not been run on a routed base.
 
@@ -90,8 +92,8 @@ Open, each with its figure in `signoff/pending` and the run records:
   stages' databases fail `routing`, `drc` and `lvs` (so05; `runs/route.rst`
   and `runs/signoff.rst`, sections 6 and 7). This blocks the base and the
   ECO alike. Rerouting r03 without edits passes the check, in the same
-  session or from DEF (`runs/trials/`), so the repair sessions are where
-  to look next.
+  session or from DEF, and the edited design fails even from DEF
+  (`runs/trials/`), so the repairs' edits are where to look next.
 - **Setup**: -11.4 ps at SS on 3 endpoints of lane 0's compare (so05).
 - **Hold**: -5.6 ps at FF on 2 endpoints (so05). Each new detailed route
   moves the repaired paths by 12 to 32 ps of hold, so no margin has held.
