@@ -63,13 +63,6 @@ foreach inst [$block getInsts] {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Adjustments as in the base route, for the global route after the repair.
-set_global_routing_layer_adjustment M2    0.50
-set_global_routing_layer_adjustment M3    0.30
-set_global_routing_layer_adjustment M4    0.20
-set_global_routing_layer_adjustment M5-M7 0.05
-global_route -start_incremental
-
 # Changed nets are estimated from their placement, while every other net keeps
 # the base extraction, which is read over the estimate. A database read from
 # disk holds no global routes to estimate from. The kit has one set of

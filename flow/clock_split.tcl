@@ -48,6 +48,59 @@ proc split_centre_of {iterms} {
     return [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
 }
 
+# The scan flop that launches into a lock-up latch: back from the latch's D
+# through buffers and inverters to a flop's output. Returns that flop's clock
+# pin, or "" when the latch is fed otherwise.
+proc split_latch_launch {latch} {
+    set net [[$latch findITerm D] getNet]
+    for {set hops 0} {$hops < 16 && $net ne "NULL"} {incr hops} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^SDF} $master]} { return [$inst findITerm CLK] }
+        if {![regexp {^(BUF|HB|INV)} $master]} { return "" }
+        set net "NULL"
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+    }
+    return ""
+}
+
+# Clusters of a gate's loads for its copies. A lock-up latch joins the
+# cluster of the flop that launches into it, since the chain's timing rests
+# on both hanging on one gate (the scan record's rule); the tracer of
+# scan-sim checks it.
+proc split_load_clusters {loads limit} {
+    set free {}
+    set partners {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[regexp {^(DLL|DHL)} [[$inst getMaster] getName]]} {
+            set launch [split_latch_launch $inst]
+            if {$launch ne "" && $launch in $loads} {
+                lappend partners $iterm $launch
+                continue
+            }
+        }
+        lappend free $iterm
+    }
+    set clusters [split_register_clusters $free $limit]
+    foreach {latch launch} $partners {
+        for {set index 0} {$index < [llength $clusters]} {incr index} {
+            if {$launch in [lindex $clusters $index]} {
+                lset clusters $index [concat [lindex $clusters $index] [list $latch]]
+                break
+            }
+        }
+    }
+    return $clusters
+}
+
 # A new clock net with a name that no net or instance has
 proc split_new_net {block base} {
     set name ${base}_net
@@ -136,7 +189,7 @@ proc split_slow_clock_nets {register_target other_target max_copies fixed_driver
         }
         # The driver is copied for each further cluster, with the same inputs.
         set limit [expr {int(ceil([llength $loads] / double($copies)))}]
-        set clusters [split_register_clusters $loads $limit]
+        set clusters [split_load_clusters $loads $limit]
         set inputs {}
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {

@@ -2,12 +2,10 @@
 # fix.tcl    last repair of the base on its extraction, rerouting only changes
 # ----------------------------------------------------------------------------
 
-# The post-route stage repairs on the first extraction and routes the whole
-# design again, globally too, which left setup about 30 ps and hold about
-# 10 ps below what its repair had reached (run record of the route, r04). This
-# stage repairs what that second extraction shows, routes only the changed
-# nets globally, and has the detailed router draw every net again along its
-# global route.
+# The post-route stage repairs on the route's extraction and routes the nets
+# it changed; the new routes of those nets move their timing away from the
+# placement estimates that the repair saw. This stage repairs what the
+# post-route extraction shows and routes its own changes the same way.
 
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -26,11 +24,6 @@ set_dont_use $dont_use_place
 set block [ord::get_db_block]
 set figures {}
 
-set_global_routing_layer_adjustment M2    0.50
-set_global_routing_layer_adjustment M3    0.30
-set_global_routing_layer_adjustment M4    0.20
-set_global_routing_layer_adjustment M5-M7 0.05
-global_route -start_incremental
 
 # Changed nets are estimated from placement, every other net keeps the
 # extraction of the post-route stage.
@@ -58,9 +51,10 @@ proc hold_short {margin} {
     return $worst
 }
 
-# The detailed router draws every net again, which moved the repaired paths
-# by up to 23 ps of setup and 12 ps of hold in the run f04 (run record of the
-# route, section 6), so the margins are set above that.
+# Only the changed nets get new routes. When the detailed router drew every
+# net again, the repaired paths moved by up to 23 ps of setup and 32 ps of
+# hold (runs f04 and f05, run record of the route, section 6); the margins
+# stay above what the changed nets alone can move.
 set fix_max_slew      100
 set fix_hold_margin   15
 set fix_setup_margin  25
@@ -123,6 +117,10 @@ lappend figures [report_slack "fix repair"]
 
 route_changes fix $start_state $start_pins $report_dir/fix_drc.rpt
 
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $build_dir/fix.odb
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
@@ -141,5 +139,3 @@ lappend figures [report_cells fix $block]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/fix_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/fix_hold.txt
 write_report $report_dir/fix.txt [join $figures \n]
-
-write_db $build_dir/fix.odb

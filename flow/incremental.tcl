@@ -2,13 +2,12 @@
 # incremental.tcl    repair on a routed database, rerouting only what changed
 # ----------------------------------------------------------------------------
 
-# Used by the fix stage of the base (flow/fix.tcl) and by the tapeout ECO.
-# The order follows a routed repair round: global_route -start_incremental
-# right after the database is read, the edits, legalisation with every
+# Used by the post-route and fix stages of the base and by the tapeout ECO.
+# The order follows a routed repair round: the edits, legalisation with every
 # unchanged cell locked, the wires of each net whose pins changed or whose
-# cells moved destroyed, global_route -end_incremental, detailed_route. Only
-# the changed nets get new global routes; every net is drawn again by the
-# detailed router along its guides.
+# cells moved destroyed, a global route, detailed_route. Only the changed
+# nets get new detailed routes; every other net keeps its wires, so that its
+# extracted parasitics stay valid.
 # Expects figures, report_dir and label from the caller.
 
 # Master, place and orientation of every instance, by name
@@ -44,8 +43,58 @@ proc incremental_overflow {label route_log} {
     }
 }
 
+# The wires of every net as a DEF that holds only the header and the nets,
+# for read_def -floorplan_initialize
+proc save_net_wires {file} {
+    set full [file rootname $file]_full.def
+    write_def $full
+    set input [open $full]
+    set output [open $file w]
+    set section header
+    set in_pins 0
+    while {[gets $input line] >= 0} {
+        if {$section eq "header" && [regexp {^(DIEAREA|ROW|TRACKS|GCELLGRID|VIAS|NONDEFAULTRULES|COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|PROPERTYDEFINITIONS|REGIONS|GROUPS)\M} $line]} {
+            set section skip
+        }
+        if {[regexp {^NETS } $line]} {
+            set section nets
+            puts $output $line
+            continue
+        }
+        if {$section eq "header"} { puts $output $line }
+        if {$section ne "nets"} continue
+        if {[regexp {^END NETS} $line]} {
+            puts $output $line
+            set section done
+            continue
+        }
+
+        # Connections are left out, so that only the wiring is read back.
+        if {[regexp {^\s*- (\S+)(.*)$} $line -> name line]} {
+            puts -nonewline $output "- $name"
+            set in_pins 1
+        }
+        if {$in_pins} {
+            set end [regexp -indices -inline {[+;]} $line]
+            if {![llength $end]} { puts $output ""; continue }
+            set line [string range $line [lindex $end 0 0] end]
+            set in_pins 0
+        }
+        puts $output " $line"
+    }
+    puts $output "END DESIGN"
+    close $input
+    close $output
+    file delete $full
+}
+
 # Legalises the new and resized cells, destroys the wires of every changed
-# net and routes them again. Returns the router's log.
+# net and routes them again, globally and in detail. Returns
+# the router's log. The database must not have been through
+# extract_parasitics in this session: it rewrites the wires and drops the
+# router's patches, and a route on such wires leaves tens of thousands of
+# minimum-area misses that the router does not see (run record of the
+# route, section 7).
 proc route_changes {label start_state start_pins drc_report} {
     global figures
     set block [ord::get_db_block]
@@ -100,27 +149,38 @@ proc route_changes {label start_state start_pins drc_report} {
     lappend figures [format "%-12s changed %d cells; %d nets rerouted, %d wires removed" $label $changed \
         [dict size $touched] $destroyed]
 
-    utl::teeStringBegin
-    global_route -end_incremental -verbose -congestion_report_file [file rootname $drc_report]_congestion.rpt
-    incremental_overflow $label [utl::teeStringEnd]
-    global_connect
-
-    # The detailed router crashed (signal 11, before track assignment) on
-    # every database that mixed nets keeping their wires with rerouted ones:
-    # after a full global route in the post-route stage, and after this
-    # incremental one in the first fix run. Every other net therefore loses
-    # its wires too but keeps its global route, so that the router draws it
-    # again along the same guides.
-    set cleared 0
+    # The global router takes a net that has wires as routed and leaves it
+    # out of its congestion, and its incremental mode stops on such nets
+    # (GRT-0703). The kept wires are therefore saved as DEF, every net is
+    # routed globally with all wires removed, and the saved wires are read
+    # back, so that the changed nets get guides that see the whole design.
+    set saved [file rootname $drc_report]_wires.def
+    save_net_wires $saved
+    set kept 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr cleared
+            incr kept
         }
     }
-    lappend figures [format "%-12s wires of the other %d nets removed, their guides kept" $label $cleared]
+    set_global_routing_layer_adjustment M2    0.50
+    set_global_routing_layer_adjustment M3    0.30
+    set_global_routing_layer_adjustment M4    0.20
+    set_global_routing_layer_adjustment M5-M7 0.05
+    utl::teeStringBegin
+    global_route -congestion_iterations 30 -verbose -congestion_report_file [file rootname $drc_report]_congestion.rpt
+    incremental_overflow $label [utl::teeStringEnd]
+    if {!([info exists ::reroute_all_nets] && $::reroute_all_nets)} {
+        read_def -floorplan_initialize $saved
+    }
+    set restored [llength [lsearch -all -not [lmap net [$block getNets] { $net getWire }] NULL]]
+    if {!([info exists ::reroute_all_nets] && $::reroute_all_nets) && $restored != $kept} {
+        error "$label: $restored of $kept kept wires read back"
+    }
+    lappend figures [format "%-12s %d nets keep their wires" $label $restored]
+    global_connect
 
     # The router can stop on a pin without an access point (DRT-1231), on a
     # net that the repair left alone. Such nets lose their wires too, and the

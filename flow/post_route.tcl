@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# post_route.tcl    repair on extracted parasitics, then reroute
+# post_route.tcl    repair on extracted parasitics, then reroute the changes
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -7,6 +7,8 @@ source flow/libraries.tcl
 source flow/reports.tcl
 source flow/cts_balance.tcl
 source flow/clock_split.tcl
+source flow/incremental.tcl
+source flow/net_names.tcl
 
 read_db $build_dir/route.odb
 source flow/parasitics.tcl
@@ -19,32 +21,13 @@ set block [ord::get_db_block]
 set figures {}
 
 # ----------------------------------------------------------------------------
-# Names
+# Names and extraction
 # ----------------------------------------------------------------------------
 
-# The clock tree names some buffers and their output nets alike, which the
-# parasitics of a SPEF cannot tell apart, so such nets take a suffix.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-        append new_name _
-    }
-    $net rename $new_name
-    incr renamed
-}
-lappend figures [format "%-12s %d nets renamed apart from their drivers" post $renamed]
+lappend figures [format "%-12s %d nets renamed apart from their drivers" post [rename_nets_apart $block]]
 
-# ----------------------------------------------------------------------------
-# Extraction
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/post_route_input.spef
-
+# The route's extraction comes from its own session (flow/extract.tcl),
+# since extracting here would rewrite the wires that unchanged nets keep.
 # Nets that the repair adds get placement estimates, since an update from
 # the global router after every new buffer is far too slow. The extracted
 # parasitics are read over the estimates for every routed net.
@@ -52,7 +35,7 @@ proc read_extraction {} {
     global corners build_dir
     estimate_parasitics -placement
     foreach corner [dict keys $corners] {
-        read_spef -corner $corner $build_dir/post_route_input.spef
+        read_spef -corner $corner $build_dir/route.spef
     }
 }
 read_extraction
@@ -105,10 +88,8 @@ lappend figures [format "%-12s before %s" post [electrical_misses $report_dir/po
 # Repair
 # ----------------------------------------------------------------------------
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set start_state [placement_state $block]
+set start_pins  [net_pins $block]
 
 set_thread_count $repair_threads
 
@@ -133,8 +114,9 @@ set split_lines [split_slow_clock_nets $clock_register_slew $clock_other_slew $c
     [list u_clocks.u_ctrl_gate.u_cell] BUFx16f_ASAP7_75t_SL]
 lappend figures [format "%-12s %d slow clock nets split" post [llength $split_lines]]
 lappend figures {*}$split_lines
+# The copies stand where place_at put them until the legalisation before
+# the route, which locks every unchanged cell.
 if {[llength $split_lines]} {
-    detailed_placement
     read_extraction
 }
 
@@ -149,71 +131,29 @@ if {[hold_short $post_hold_margin] < 0} {
         lappend figures [format "%-12s hold repair stopped at its cap of %d%%" post $post_hold_cap]
     }
 }
-detailed_placement
 set_thread_count $threads
-
-# Every signal and clock net loses its wires and the whole design is routed
-# again, as in the route stage. Rerouting only the changed nets failed twice:
-# an incremental global route stopped on the detailed routes (GRT-0703), and
-# after a full global route the detailed router crashed in track assignment
-# on the mix of nets with wires and nets with only guides.
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed }
-}
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-lappend figures [format "%-12s changed %d cells; wires of all %d routed nets removed" post $changed $destroyed]
-
-set_global_routing_layer_adjustment M2    0.50
-set_global_routing_layer_adjustment M3    0.30
-set_global_routing_layer_adjustment M4    0.20
-set_global_routing_layer_adjustment M5-M7 0.05
-utl::teeStringBegin
-global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/post_route_congestion.rpt
-set route_log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
-    error "post route: no congestion table after the global route"
-}
-lappend figures [format "%-12s overflow global route %d" post $overflow]
-if {$overflow > 0} {
-    write_report $report_dir/post_route.txt [join $figures \n]
-    error "post route: $overflow overflow left after the global route"
-}
-global_connect
+lappend figures [report_slack "post repair"]
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Route the changes
 # ----------------------------------------------------------------------------
 
-utl::teeStringBegin
-detailed_route -output_drc $report_dir/post_route_drc.rpt -verbose 1
-set route_log [utl::teeStringEnd]
-set violations [drt::detailed_route_num_drvs]
-set wire_length [lindex [regexp -all -inline {Total wire length = ([0-9.]+) um} $route_log] end]
-set vias        [lindex [regexp -all -inline {Total number of vias = (\d+)} $route_log] end]
-lappend figures [format "%-12s drc %d  wire length %s um  vias %s" post $violations $wire_length $vias]
-if {$violations > 0} {
-    write_report $report_dir/post_route.txt [join $figures \n]
-    error "post route: $violations violations left by the detailed router"
-}
-if {![design_is_routed -verbose]} {
-    error "post route: nets left unrouted"
-}
+# New and resized cells are legalised with every other cell locked, and only
+# the nets they touch are routed again, globally and in detail; every other
+# net keeps its wires and its extraction. A whole new route took about
+# 30 ps of setup and 10 ps of hold back from the repair (run record of the
+# route, section 6).
+route_changes post $start_state $start_pins $report_dir/post_route_drc.rpt
+
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $build_dir/post_route.odb
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/post_route.spef
 foreach corner [dict keys $corners] {
@@ -227,5 +167,3 @@ lappend figures [report_cells post $block]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/post_route_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/post_route_hold.txt
 write_report $report_dir/post_route.txt [join $figures \n]
-
-write_db $build_dir/post_route.odb

@@ -12,9 +12,16 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(call openroad,route,,flow/route.tcl)
 
+# The route's extraction, in a session of its own: extract_parasitics
+# rewrites the wires that the post-route stage keeps.
+$(BUILD_DIR)/route_spef.stamp: $(BUILD_DIR)/route.odb FORCE
+	@$(STAMP) $@ $< flow/extract.tcl flow/net_names.tcl $(COMMON_TCL) $(TOOLS)
+$(BUILD_DIR)/route.spef: $(BUILD_DIR)/route_spef.stamp
+	$(call openroad,route_extract,STAGE=route,flow/extract.tcl)
+
 post-route: $(BUILD_DIR)/post_route.odb
-$(BUILD_DIR)/post_route.stamp: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ $< flow/post_route.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+$(BUILD_DIR)/post_route.stamp: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef FORCE
+	@$(STAMP) $@ $< $(BUILD_DIR)/route.spef flow/post_route.tcl flow/incremental.tcl flow/net_names.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/post_route.stamp
 	$(call openroad,post_route,,flow/post_route.tcl)
 	@cat $(BUILD_DIR)/reports/post_route.txt

@@ -336,3 +336,67 @@ before simulating: after the split, two lock-up latches are clocked from a
 sibling copy of the gate that clocks the register they serve, and the
 chain tracer requires the same driver. ``check-utilization``, ``check-vt``,
 ``check-hold-buffers``, ``check-xprop`` and ``check-power-sources`` pass.
+
+7. Cause of the routing misses after a second route
+===================================================
+
+The misses come from ``extract_parasitics``, not from the router or the
+repairs. The extraction rewrites the wires of every net in the database it
+reads and drops the patch rectangles that the detailed router adds for
+minimum area. The post-route and fix stages wrote their databases after
+their own extraction, so every database after r03 held wires without a
+single patch, while r03 and the trials d01 and d02, which were written
+without an extraction in their session, kept theirs. The finish stage
+already wrote ``final.odb`` before its extraction for this reason.
+
+Two runs show it (commit of this section):
+
+- e1: f06's edited design, read from DEF in a fresh session and routed
+  globally and in detail for two iterations
+  (``runs/trials/reroute_from_def_2.tcl`` with the iteration limit), holds
+  131,020 patches. f06 itself, routed the same way but written after its
+  extraction, holds none. So the edits were never the cause, and the
+  bisection that section 6 planned is void.
+- The trial ``runs/trials/extraction_drops_patches.tcl`` counts the
+  patches of a database before and after ``extract_parasitics`` in one
+  session. On r03 they fall from 129,430 to none:
+
+.. code-block:: text
+
+   TRIAL patches before extraction 129430
+   TRIAL patches after extraction  0
+
+The same rewrite is the likely cause of the router's crash on a database
+that mixed wired and unwired nets (section 4 and f01): those databases had
+been extracted in the session or by the stage before. A database read
+without extraction (e1, with the wires of 1,029 nets removed) went through
+pin access, track assignment and the first iteration of the detailed
+router without a crash.
+
+The flow now keeps extraction away from any database that is written or
+routed again:
+
+- The route's extraction runs in a session of its own
+  (``flow/extract.tcl``), which renames nets apart from instances as the
+  post-route stage does (``flow/net_names.tcl``) and writes only
+  ``route.spef``.
+- The post-route stage reads ``route.spef``, repairs, and routes only the
+  nets its edits touched, with every unchanged cell locked and every other
+  net keeping its wires (``flow/incremental.tcl``). It writes
+  ``post_route.odb`` before extracting for its own figures.
+- The global router takes a net with wires as routed and leaves it out of
+  its congestion, and its incremental mode stopped on the unextracted
+  route r03 with GRT-0703 (a pin without a guide segment ending on it).
+  The kept wires are therefore saved as a DEF of the nets' wiring alone,
+  all wires are removed, the whole design is routed globally, and the
+  saved wires are read back with ``read_def -floorplan_initialize``, as
+  the sign-off routing check itself reads wires. On r03 all 70,024 wired
+  nets and all 129,430 patches came back. The detailed router then draws
+  only the nets without wires.
+- The fix stage works the same way on ``post_route.spef`` and writes
+  ``fix.odb`` before its extraction. The tapeout ECO shares the same
+  procedure.
+
+Keeping the wires of unchanged nets also keeps their extraction valid, so
+only the repaired nets move when they are routed, instead of every path
+as in f04 and f05.
