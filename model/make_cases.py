@@ -462,7 +462,74 @@ def case_directed():
     return case
 
 
-CASES = [case_small, case_edges, case_chain, case_same_bank, case_reset, case_workload, case_directed]
+def pattern_with_tag(rng, home, tag):
+    """Random 8-byte pattern with the given prefix tag and home bucket."""
+    byte0, byte1, byte2 = random_bytes(rng, 3)
+    head = bytes([byte0, byte1, byte2, byte1 ^ (tag >> 8), byte0 ^ byte2 ^ (tag & 0xFF)])
+    return pattern_with_home(rng, 8, home, head)
+
+
+def case_handoff():
+    rng = random.Random(0x4846)
+    home = 0x40
+    tag = rng.getrandbits(16)
+
+    # Twelve patterns of one tag fill the home bucket and the two after it.
+    # A window that hits them walks three buckets and leaves twelve
+    # candidates, so the completion marker behind it waits for queue room.
+    patterns = {}
+    while len(patterns) < 12:
+        pattern = pattern_with_tag(rng, home, tag)
+        if pattern not in patterns.values():
+            patterns[300 + len(patterns)] = pattern
+    blind = pattern_with_home(rng, 8, 0x90)
+    late = pattern_with_home(rng, 10, 0xC0)
+    patterns[400] = blind
+    patterns[401] = late
+
+    case = Case("handoff", "a completion marker that waits for queue room, then the next packet's zero.",
+                patterns, [], notes=[
+                    "Four phases split by marker lines, each on lane 0 alone. Patterns 300 to 311 share one",
+                    "tag and fill buckets 64 to 66. Packet P ends on a window that hits all twelve, and",
+                    "packet Q starts with a zero in bucket 144 that hits nothing, then forms seven windows up",
+                    "to pattern 401 at byte 36. P and Q together fill the four slots.",
+                ])
+    tables = case.tables
+    assert sorted(tables.placement[pattern_id][0] for pattern_id in range(300, 312)) == \
+        [home] * 4 + [home + 1] * 4 + [home + 2] * 4, "tag patterns not spread over three buckets"
+    assert tables.placement[400][2] == 0 and tables.placement[401][2] == 0, "probe patterns not at home"
+
+    flows = iter(unique_flows(rng, 16))
+    phases = []
+    for variant in range(4):
+        # P: 0, 2, 4 or 6 random bytes, then a pattern of the tag
+        length = 8 + 2 * variant
+        while True:
+            payload = random_bytes(rng, length - 8) + patterns[300 + variant]
+            walks, matches = walks_of(tables, payload)
+            if list(walks) == [length - 8]:
+                break
+        assert walks[length - 8] == (3, list(range(300, 312))), "tag window does not hit all twelve"
+        assert matches == [(length - 8, 300 + variant)], "tag window match moved"
+        first = Packet(0, next(flows), payload, random_bytes(rng, BEAT_BYTES - length))
+
+        # Q: a zero without a tag hit at byte 0, seven windows to pattern 401 at byte 36
+        while True:
+            payload = bytearray(random_bytes(rng, 48))
+            payload[0:8] = random_bytes(rng, 5) + blind[5:8]
+            payload[36:46] = late
+            walks, matches = walks_of(tables, payload)
+            windows = scan_packet(tables, bytes(payload)).window_positions
+            if walks == {0: (1, []), 36: (1, [401])} and matches == [(36, 401)] and windows.index(36) == 7:
+                break
+        second = Packet(0, next(flows), payload, b"")
+        phases.append([[first, second], [], [], []])
+    case.phases = phases
+    return case
+
+
+CASES = [case_small, case_edges, case_chain, case_same_bank, case_reset, case_workload, case_directed,
+         case_handoff]
 
 
 def main(root=CASE_ROOT):

@@ -239,6 +239,7 @@ module pme_tb;
   int           lane_beat_cycle [LANES][$];
   logic [63:0]  expected        [LANES][$];
   int           lane_ptr        [LANES];
+  longint       accept_cycle    [LANES][$];
   int           pass_first      [LANES];
   int           got             [LANES];
   int           completions_run [LANES];
@@ -569,6 +570,7 @@ module pme_tb;
     want = expected[lane][got[lane]];
     if (r !== want)
       fail($sformatf("lane %0d record %0d: got %s, expected %s", lane, got[lane], record_text(r), record_text(want)));
+    accept_cycle[lane].push_back(cyc);
     got[lane]++;
 
     if (r[63]) begin
@@ -2278,6 +2280,51 @@ module pme_tb;
     ready_mode = READY_ALWAYS;
     wait_idle("chain then zero stalled");
     check_counters("directed");
+    marker_handoff();
+  endtask
+
+  // The handoff case ends packet P on a window whose tag hits twelve
+  // candidates in three buckets, so P's completion marker waits in the walk
+  // until four queue entries are free, and Q's first zero must be taken in
+  // that same cycle. From then on the four queued candidates and the one in
+  // the request register take two cycles each, because P ends inside their
+  // 32 bytes, and the marker's record is written 15 cycles later. Q's windows
+  // from byte 1 to the zero at byte 36 take 14 cycles, and that candidate's
+  // span is checked too, so its record is written at Z+8. The two records
+  // therefore leave exactly 7 cycles apart.
+  localparam int HANDOFF_GAP = 7;
+
+  task automatic marker_handoff();
+    read_case("handoff");
+    if (case_phases != 4)
+      fail("the handoff case does not hold four phases");
+    load_tables();
+    ready_mode = READY_ALWAYS;
+
+    // each phase on each lane alone
+    for (int phase = 0; phase < case_phases; phase++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        int     at;
+        longint gap;
+        build_pass(1, 1'b0, phase, lane);
+        at = pass_first[lane];
+        run_pass(2000);
+        wait_idle("handoff");
+
+        while (at < expected[lane].size() && !expected[lane][at][63])
+          at++;
+        if (at + 1 >= got[lane] || expected[lane][at + 1][63]) begin
+          fail($sformatf("handoff phase %0d lane %0d: no match record after the first completion", phase, lane));
+          continue;
+        end
+        gap = accept_cycle[lane][at + 1] - accept_cycle[lane][at];
+        if (gap != HANDOFF_GAP)
+          fail($sformatf("handoff phase %0d lane %0d: %s left %0d cycles after %s, expected %0d",
+                         phase, lane, record_text(expected[lane][at + 1]), gap,
+                         record_text(expected[lane][at]), HANDOFF_GAP));
+      end
+    note($sformatf("handoff: %0d passes timed, %0d errors so far", case_phases * LANES, errors));
+    check_counters("handoff");
   endtask
 
   // --------------------------------------------------------------------------
