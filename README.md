@@ -112,12 +112,16 @@ Open, each with its figure in `signoff/pending` and the run records:
 - The placed count is 59,013 (69,807 after the fix stage) against a planned
   50,000, with four lanes kept.
 - The control port takes 4,344 cells against 2,500 planned.
-- One mutant survives the default draw with no test that sees it: a
-  completion marker that waits for queue room delays the next job by a
-  cycle, which no port has been seen to show. A lane clock-gate enable held
-  open changes power only and survives in `signoff`, and `check-xprop` fails
-  on it. Two mutants change no output, for the reasons given in the design
-  specification, sections 2.2 and 2.3.
+- Mutants: the default draw now catches 29 of 30, and 18 of 20 in control
+  logic (`signoff run signoff/pme.toml --only
+  lock,design,bench,coverage,mutants` on commit db8929e). The completion
+  marker that delayed the next job by a cycle when it waited for queue room
+  is caught by `test=directed`, which sends the `handoff` case on each lane
+  alone and expects the next packet's match record exactly 7 cycles after
+  the held completion. A lane clock-gate enable held open changes power only
+  and survives in `signoff`, and `check-xprop` fails on it. Two mutants
+  change no output, for the reasons given in the design specification,
+  sections 2.2 and 2.3.
 - A further M5 strap pair at each row end by a macro was modelled to lower
   the drop by about a third; it has not been built.
 
