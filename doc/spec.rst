@@ -138,7 +138,10 @@ shows it.
 The loop stalls in cycle A while the next window's bytes have not arrived. A
 zero field also stalls it while the candidate path cannot take a job, which is
 when its walk is neither idle nor on its last read, or when fewer than four of
-its eight queue entries are free. Nonzero shifts never wait on the queue. When
+its eight queue entries are free. A completion marker passes the walk in one
+cycle, which counts as its last read. A first or second bucket read whose
+bucket has no chain bit is not a last read, so a zero waits through it.
+Nonzero shifts never wait on the queue. When
 the next window would run past a packet end that has arrived, the loop goes to
 END instead of B, and END waits in the same way until the candidate path takes
 the completion marker.
