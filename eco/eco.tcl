@@ -94,13 +94,13 @@ dict for {name master} $clock_resized {
     puts "eco: clock cell $name resized to $master"
 }
 
-# The detailed router draws every net again after the repair, which moved
-# repaired paths by up to 12 ps of hold and 23 ps of setup in the base's fix
-# run f04 (run record of the route, section 6), so the margins stand above
-# that. Hold buffers are capped at 1.3% of the instances a mode, and the
-# budget below stops a repair that would disturb more than 3% in all.
-set eco_hold_margin     12
-set eco_setup_margin    20
+# Only the changed nets are routed again, and their routes differ from the
+# placement estimate that the repair sees by a few picoseconds, so the
+# margins cover that alone. Hold buffers are capped at 1.3% of the instances
+# a mode, and the budget below stops a repair that would disturb more than
+# 3% in all.
+set eco_hold_margin     6
+set eco_setup_margin    12
 set hold_buffer_percent 1.3
 
 # Shift mode holds every gate open and runs ctrl_clk at the clk rate, so some

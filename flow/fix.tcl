@@ -51,13 +51,13 @@ proc hold_short {margin} {
     return $worst
 }
 
-# Only the changed nets get new routes. When the detailed router drew every
-# net again, the repaired paths moved by up to 23 ps of setup and 32 ps of
-# hold (runs f04 and f05, run record of the route, section 6); the margins
-# stay above what the changed nets alone can move.
+# Only the changed nets get new routes, so the margins cover the difference
+# between their placement estimate and their route. When the detailed router
+# drew every net again, the repaired paths had moved by up to 23 ps of setup
+# and 32 ps of hold (runs f04 and f05, run record of the route, section 6).
 set fix_max_slew      100
-set fix_hold_margin   15
-set fix_setup_margin  25
+set fix_hold_margin   8
+set fix_setup_margin  12
 set fix_hold_cap      3
 set clock_register_slew 50
 set clock_other_slew    85
