@@ -14,7 +14,17 @@ source flow/cts_balance.tcl
 source flow/clock_split.tcl
 source flow/incremental.tcl
 
-read_db $build_dir/post_route.odb
+# The first pass works on the post-route database and may split register
+# clock nets. Its new clock nets are timed from placement until they are
+# routed, so their routes moved hold at FF by up to 16 ps in f07 (run record
+# of the route, section 7). The second pass (FIX_PASS=2) therefore splits
+# nothing and strengthens a slow register clock net's driver in place, which
+# keeps the net's extraction.
+set pass   [expr {[info exists ::env(FIX_PASS)] ? $::env(FIX_PASS) : 1}]
+set input  [expr {$pass == 1 ? "post_route" : "fix"}]
+set stage  [expr {$pass == 1 ? "fix" : "fix2"}]
+
+read_db $build_dir/$input.odb
 source flow/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -26,12 +36,12 @@ set figures {}
 
 
 # Changed nets are estimated from placement, every other net keeps the
-# extraction of the post-route stage.
+# extraction of the stage before.
 proc read_extraction {} {
     global corners build_dir
     estimate_parasitics -placement
     foreach corner [dict keys $corners] {
-        read_spef -corner $corner $build_dir/post_route.spef
+        read_spef -corner $corner $build_dir/$input.spef
     }
 }
 read_extraction
@@ -65,8 +75,8 @@ set clock_split_copies  4
 set_max_transition $fix_max_slew [current_design]
 set_max_fanout     $max_fanout   [current_design]
 
-lappend figures [report_slack "fix before"]
-lappend figures [format "%-12s before %s" fix [electrical_misses $report_dir/fix_electrical_before.txt]]
+lappend figures [report_slack "$stage before"]
+lappend figures [format "%-12s before %s" $stage [electrical_misses $report_dir/${stage}_electrical_before.txt]]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -82,44 +92,49 @@ set_thread_count $repair_threads
 # delay buffer above them, and in the first fix run splitting such a
 # BUFx4f's net as well put 95 ps more on one branch and broke setup by
 # 155 ps.
-set ::clock_split_label fix
-set split_lines [split_slow_clock_nets $clock_register_slew 1e9 $clock_split_copies \
-    [list u_clocks.u_ctrl_gate.u_cell] BUFx16f_ASAP7_75t_SL]
-lappend figures [format "%-12s %d slow register clock nets split" fix [llength $split_lines]]
-lappend figures {*}$split_lines
-if {[llength $split_lines]} {
-    read_extraction
+set ::clock_split_label $stage
+if {$pass == 1} {
+    set split_lines [split_slow_clock_nets $clock_register_slew 1e9 $clock_split_copies \
+        [list u_clocks.u_ctrl_gate.u_cell] BUFx16f_ASAP7_75t_SL]
+    lappend figures [format "%-12s %d slow register clock nets split" $stage [llength $split_lines]]
+    lappend figures {*}$split_lines
+    if {[llength $split_lines]} {
+        read_extraction
+    }
 }
 
 # The design repair comes first, as in the ECO: a cell swap straight after
 # the extraction is read stops on EST-0104.
 repair_design
 set clock_resized [strengthen_clock_drivers $clock_other_slew 0 3]
-lappend figures [format "%-12s %d clock cells into other clock cells resized" fix [dict size $clock_resized]]
+if {$pass > 1} {
+    set clock_resized [dict merge $clock_resized [strengthen_clock_drivers $clock_register_slew 1 3]]
+}
+lappend figures [format "%-12s %d clock cells resized" $stage [dict size $clock_resized]]
 dict for {name master} $clock_resized {
-    lappend figures [format "%-12s clock cell %s resized to %s" fix $name $master]
+    lappend figures [format "%-12s clock cell %s resized to %s" $stage $name $master]
 }
 if {[catch {repair_timing -setup -setup_margin $fix_setup_margin} message]} {
-    lappend figures [format "%-12s setup repair stopped: %s" fix $message]
+    lappend figures [format "%-12s setup repair stopped: %s" $stage $message]
 }
 if {[hold_short $fix_hold_margin] < 0} {
     if {[catch {repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $fix_hold_cap} message]} {
         if {$message ne "RSZ-0060"} { error $message }
-        lappend figures [format "%-12s hold repair stopped at its cap of %d%%" fix $fix_hold_cap]
+        lappend figures [format "%-12s hold repair stopped at its cap of %d%%" $stage $fix_hold_cap]
     }
 }
 set_thread_count $threads
-lappend figures [report_slack "fix repair"]
+lappend figures [report_slack "$stage repair"]
 
 # ----------------------------------------------------------------------------
 # Route the changes
 # ----------------------------------------------------------------------------
 
-route_changes fix $start_state $start_pins $report_dir/fix_drc.rpt
+route_changes $stage $start_state $start_pins $report_dir/${stage}_drc.rpt
 
 # The database is written before extraction, which drops the router's
 # patches.
-write_db $build_dir/fix.odb
+write_db $build_dir/$stage.odb
 
 # ----------------------------------------------------------------------------
 # Results
@@ -127,15 +142,15 @@ write_db $build_dir/fix.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/fix.spef
+write_spef $build_dir/$stage.spef
 foreach corner [dict keys $corners] {
-    read_spef -corner $corner $build_dir/fix.spef
+    read_spef -corner $corner $build_dir/$stage.spef
 }
-lappend figures [report_slack "fix after"]
-lappend figures [format "%-12s after  %s" fix [electrical_misses $report_dir/fix_electrical.txt]]
+lappend figures [report_slack "$stage after"]
+lappend figures [format "%-12s after  %s" $stage [electrical_misses $report_dir/${stage}_electrical.txt]]
 lassign [slow_clock_pins 60] slow_pins slowest
-lappend figures [format "%-12s register clock pins over 60 ps at SS %d, worst %.1f ps" fix $slow_pins $slowest]
-lappend figures [report_cells fix $block]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/fix_setup.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/fix_hold.txt
-write_report $report_dir/fix.txt [join $figures \n]
+lappend figures [format "%-12s register clock pins over 60 ps at SS %d, worst %.1f ps" $stage $slow_pins $slowest]
+lappend figures [report_cells $stage $block]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/${stage}_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/${stage}_hold.txt
+write_report $report_dir/$stage.txt [join $figures \n]

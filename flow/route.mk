@@ -2,7 +2,7 @@
 # route.mk    routing, finish and GDS stage targets
 # ----------------------------------------------------------------------------
 
-.PHONY: route post-route fix final
+.PHONY: route post-route fix fix2 final
 
 KLAYOUT := klayout -zz
 
@@ -34,9 +34,17 @@ $(BUILD_DIR)/fix.odb: $(BUILD_DIR)/fix.stamp
 	$(call openroad,fix,,flow/fix.tcl)
 	@cat $(BUILD_DIR)/reports/fix.txt
 
+# A second pass on the fix stage's extraction, without clock splits
+fix2: $(BUILD_DIR)/fix2.odb
+$(BUILD_DIR)/fix2.stamp: $(BUILD_DIR)/fix.odb FORCE
+	@$(STAMP) $@ $< $(BUILD_DIR)/fix.spef flow/fix.tcl flow/incremental.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+$(BUILD_DIR)/fix2.odb: $(BUILD_DIR)/fix2.stamp
+	$(call openroad,fix2,FIX_PASS=2,flow/fix.tcl)
+	@cat $(BUILD_DIR)/reports/fix2.txt
+
 # The final timing runs one corner a session.
 final: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/fix.odb FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/fix2.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/final_timing.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(call openroad,finish,,flow/finish.tcl)

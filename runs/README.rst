@@ -53,6 +53,9 @@ f05    cc25fec  fix          4, big margins  +23.0   0       -16.9   0         -
 d01    --       trial route  4, from DEF     --      --      --      0         pass   --          route.rst
 d02    --       trial route  4, one session  --      --      --      0         pass   --          route.rst
 f06    --       fix          4, DEF reroute  +23.3   0       -17.8   0         fails  70,006      route.rst
+e1     --       trial route  4, from DEF     --      --      --      --        --     70,006      route.rst
+r05    a58b292  post-route   4, kept wires   -25.0   -63.8   -2.2    0         pass   69,485      route.rst
+f07    ce6ab7a  fix          4, kept wires   +23.0   0       -7.6    0         --     69,589      route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -76,6 +79,10 @@ versions of the fix stage that were not committed, and f06 the patch kept
 in ``runs/trials/``. d01 routed r03's design
 again from its DEF in a fresh session and d02 in the same session, both
 without edits (``runs/trials/``); their DRC column is the ``routing`` check
-of sign-off. sc07 flushed all eight chains of r02 with
+of sign-off. e1 routed f06's design from DEF for two
+iterations only, to count its patches (route.rst, section 7). r05 is the
+post-route stage that reads the route's extraction from its own session,
+routes only the nets it changed and writes its database before extracting;
+its DRC column is the ``routing`` check of sign-off. sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

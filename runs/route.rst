@@ -400,3 +400,64 @@ routed again:
 Keeping the wires of unchanged nets also keeps their extraction valid, so
 only the repaired nets move when they are routed, instead of every path
 as in f04 and f05.
+
+Post-route run r05
+------------------
+
+r05 ran the post-route stage of commit a58b292 on r03. The repair reached
+its margins, and routing the 3,100 changed nets took 35 ps of setup back,
+almost all on lane 0's compare, whose launch clock now passes
+``clk_delay_102``, a BUFx4f that drives four copies of the region-5 lane
+gate (50 fF, 143 ps of slew). The fix stage resizes such drivers.
+
+.. code-block:: text
+
+   post repair  ss  setup wns     10.0  tns        0.0  hold wns     18.8  tns        0.0
+   post repair  ff  setup wns    202.9  tns        0.0  hold wns      8.0  tns        0.0
+   post         changed 1619 cells; 3100 nets rerouted, 1579 wires removed
+   post         overflow global route 0
+   post         68398 nets keep their wires
+   post         drc 0  wire length 804755 um  vias 821823
+   post after   ss  setup wns    -25.0  tns      -63.8  hold wns     -1.5  tns       -1.5
+   post after   ff  setup wns    208.6  tns        0.0  hold wns     -2.2  tns       -3.6
+   post         after  slew 211  capacitance 0  fanout 0
+   post         register clock pins over 60 ps at SS 15, worst 81.8 ps
+
+The detailed router needed 16 iterations, the last twelve on a handful of
+shorts and cut spacing misses on M6 and V5 beside kept wires, and ended
+with none. A ``--only routing`` run of sign-off on ``post_route.odb``
+passes all six items (wire length 804,760 um), where the same check on
+r04 had failed with tens of thousands of misses.
+
+Fix run f07
+-----------
+
+f07 ran the fix stage of commit ce6ab7a on r05. It split 11 register clock
+nets, gave three delay buffers above gate copies a stronger cell
+(``clk_delay_102`` and ``clk_delay_131`` BUFx8, ``clk_delay_193`` BUFx6f),
+and routed its 296 changed nets while 71,306 nets kept their wires. Setup
+closed at SS with 23.0 ps, but hold at FF fell by 15.6 ps from the repair
+to its own extraction, on five endpoints in lanes 0 to 2. The hold paths
+end on flops of the split clock nets, whose new nets were timed from
+placement until they were routed.
+
+.. code-block:: text
+
+   fix before   ss  setup wns    -25.0  tns      -63.8  hold wns     -1.5  tns       -1.5
+   fix before   ff  setup wns    210.2  tns        0.0  hold wns     -2.2  tns       -3.6
+   fix repair   ss  setup wns     22.7  tns        0.0  hold wns     18.4  tns        0.0
+   fix repair   ff  setup wns    210.2  tns        0.0  hold wns      8.0  tns        0.0
+   fix          changed 144 cells; 296 nets rerouted, 180 wires removed
+   fix          71306 nets keep their wires
+   fix          drc 0  wire length 805068 um  vias 823561
+   fix after    ss  setup wns     23.0  tns        0.0  hold wns      9.9  tns        0.0
+   fix after    ff  setup wns    209.5  tns        0.0  hold wns     -7.6  tns      -22.0
+   fix          after  slew 93  capacitance 0  fanout 0
+   fix          register clock pins over 60 ps at SS 4, worst 74.1 ps
+
+A second pass of the same stage (``FIX_PASS=2``, ``make fix2``) therefore
+follows on f07's extraction. It splits nothing: a slow register clock net
+gets a stronger driver in place, whose net keeps an extraction close to the
+one the repair sees, and hold and setup are repaired as in the first pass.
+The first pass is unchanged by the parameter, so f07 stands as the first
+pass's database.
