@@ -38,7 +38,7 @@ set figures {}
 # Changed nets are estimated from placement, every other net keeps the
 # extraction of the stage before.
 proc read_extraction {} {
-    global corners build_dir
+    global corners build_dir input
     estimate_parasitics -placement
     foreach corner [dict keys $corners] {
         read_spef -corner $corner $build_dir/$input.spef
