@@ -88,6 +88,11 @@ proc save_net_wires {file} {
     file delete $full
 }
 
+# Iterations of each detailed route of the changes. The routes of r05 and
+# f07 ended clean after 16 and 8; a miss left after 30 is handed to the
+# retry below instead of the router's remaining iterations.
+set ::route_change_iterations 30
+
 # Legalises the new and resized cells, destroys the wires of every changed
 # net and routes them again, globally and in detail. Returns
 # the router's log. The database must not have been through
@@ -188,7 +193,7 @@ proc route_changes {label start_state start_pins drc_report} {
     set route_log ""
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::route_change_iterations} message]
         set route_log [utl::teeStringEnd]
         if {!$failed} break
         if {$message ne "DRT-1231" || $attempt == 3} {
@@ -219,7 +224,30 @@ proc route_changes {label start_state start_pins drc_report} {
             [dict size $access_nets]]
     }
 
+    # A miss left beside kept wires can be one that the router may not rip
+    # up, such as a short between a kept net and a changed one. The nets in
+    # the router's report lose their wires and are drawn again, twice at most.
     set violations [drt::detailed_route_num_drvs]
+    for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
+        set report [read [set handle [open $drc_report]]][close $handle]
+        set offenders {}
+        foreach word [regexp -all -inline {net:\S+} $report] {
+            set net [$block findNet [string map {\\ ""} [string range $word 4 end]]]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set offenders [$net getName] $net
+            }
+        }
+        if {![dict size $offenders]} break
+        dict for {name net} $offenders {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend figures [format "%-12s %d misses left, wires of their %d nets removed: %s" $label $violations \
+            [dict size $offenders] [join [dict keys $offenders] " "]]
+        utl::teeStringBegin
+        detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::route_change_iterations
+        set route_log [utl::teeStringEnd]
+        set violations [drt::detailed_route_num_drvs]
+    }
     set wire_length [lindex [regexp -all -inline {Total wire length = ([0-9.]+) um} $route_log] end]
     set vias        [lindex [regexp -all -inline {Total number of vias = (\d+)} $route_log] end]
     lappend figures [format "%-12s drc %d  wire length %s um  vias %s" $label $violations $wire_length $vias]
