@@ -34,7 +34,9 @@ $(BUILD_DIR)/fix.odb: $(BUILD_DIR)/fix.stamp
 	$(call openroad,fix,,flow/fix.tcl)
 	@cat $(BUILD_DIR)/reports/fix.txt
 
-# A second pass on the fix stage's extraction, without clock splits
+# A second pass on the fix stage's extraction, without clock splits. It is
+# not part of the chain to the GDS: its route stalled on one M6 short (run
+# record of the route, section 7).
 fix2: $(BUILD_DIR)/fix2.odb
 $(BUILD_DIR)/fix2.stamp: $(BUILD_DIR)/fix.odb FORCE
 	@$(STAMP) $@ $< $(BUILD_DIR)/fix.spef flow/fix.tcl flow/incremental.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
@@ -44,7 +46,7 @@ $(BUILD_DIR)/fix2.odb: $(BUILD_DIR)/fix2.stamp
 
 # The final timing runs one corner a session.
 final: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/fix2.odb FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/fix.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/final_timing.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(call openroad,finish,,flow/finish.tcl)

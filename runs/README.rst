@@ -56,6 +56,8 @@ f06    --       fix          4, DEF reroute  +23.3   0       -17.8   0         f
 e1     --       trial route  4, from DEF     --      --      --      --        --     70,006      route.rst
 r05    a58b292  post-route   4, kept wires   -25.0   -63.8   -2.2    0         pass   69,485      route.rst
 f07    ce6ab7a  fix          4, kept wires   +23.0   0       -7.6    0         --     69,589      route.rst
+f08    ff1cf19  fix, pass 2  4, no splits    --      --      --      0         stuck  --          route.rst
+f09    4a42fb6  fix, pass 2  4, with retry   --      --      --      0         stuck  --          route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -83,6 +85,7 @@ of sign-off. e1 routed f06's design from DEF for two
 iterations only, to count its patches (route.rst, section 7). r05 is the
 post-route stage that reads the route's extraction from its own session,
 routes only the nets it changed and writes its database before extracting;
-its DRC column is the ``routing`` check of sign-off. sc07 flushed all eight chains of r02 with
+its DRC column is the ``routing`` check of sign-off. f08 and f09 were
+stopped with one short left in their detailed route ("stuck"). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

@@ -461,3 +461,26 @@ gets a stronger driver in place, whose net keeps an extraction close to the
 one the repair sees, and hold and setup are repaired as in the first pass.
 The first pass is unchanged by the parameter, so f07 stands as the first
 pass's database.
+
+Second fix pass
+---------------
+
+The first attempt at the second pass (f08, commit ff1cf19) repaired 28 hold
+endpoints with 29 buffers and 15 repeaters, and its detailed route came
+down to one short on M6 after nine iterations, where it stayed for 25 more.
+It was stopped. A route of the changes now ends after 30 iterations, and
+any miss left then has the wires of its nets removed and is drawn again,
+twice at most (commit 4a42fb6). The second attempt (f09) repeated f08's
+repair and route exactly, and the router's report named the short:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:_35566_ net:net39465
+           bbox = (137.0840, 70.9760) - (141.1630, 71.0080) on Layer M6
+
+The retry removed both nets' wires and routed again. The new route went
+from 59 misses to one after two iterations and stayed there. f09 was
+stopped in its second retry, and its cause was not looked into further.
+The second pass stays in the flow as ``make fix2`` but is not part of the
+chain to the GDS, so the base database is f07's.
