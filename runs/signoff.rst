@@ -220,3 +220,41 @@ it comes with the repair sessions rather than with a second route as such.
 Its cause is not known. Until it is found, the flow's post-route and fix
 stages give a database that cannot be signed off, and the ECO, which
 reroutes the same way, has not been run.
+
+8. Run so06
+===========
+
+so06 ran the whole configuration of commit 0e20d23, with ``--record``, on
+the database of the fix run f07 (route.rst, section 7): the route r03 taken
+through the post-route stage r05 and the fix stage, both routing only the
+nets they changed and writing their databases before extraction.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 240 s
+   OPEN  electrical   13 of 19 items passed, 596 s
+           fail slew/func/SS: 5 pins over; worst lane0_5_leaf6_split3/A 0.1628 ns (at most 0.15),
+                u_clocks.g_lane_gate[0].u_lane_gate.u_cell_region5_split3/CLK 0.1613 ns (at most 0.15)
+   FAIL  slack        34 of 37 items passed, 598 s
+           fail pending/setup/*: nothing fails under the pending row pme:slack:setup/*: remove the row
+           fail hold/func/FF: -0.007637 ns (at least 0), g_lane[1].u_lane.u_filter.g_queue[5].length_q[2]_reg/QN
+                to g_lane[1].u_lane.u_filter.g_queue[5].length_q[4]_reg/SI; 6 of 25231 endpoints miss,
+                by 0.02197 ns in all
+   PASS  routing      6 of 6 items passed, 831 s
+   PASS  clocks       16 of 16 items passed, 1097 s
+   PASS  ir           2 of 2 items passed, 1313 s
+   PASS  drc          3 of 3 items passed, 2248 s
+   PASS  mutants      2 of 2 items passed, 2280 s
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL pme (not signed off): 26 passed; failed: slack; open: electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is met at SS (+23.0 ps in the final timing), so the setup row of
+``signoff/pending`` was removed after this run; ``slack`` failed only on
+that row and on hold. Hold misses by 7.6 ps at FF on 6 endpoints, and 5
+pins are over 150 ps at SS (worst 162.8 ps), all on nets of the clock
+split. Routing, DRC and LVS pass again, as on r03. The clock pin slew is
+57.6 ps at TT, the static drop 2.41%, and power 59.2 mW. The six hold paths pass gate
+and buffer copies that the post-route and fix stages made; their new nets
+were timed from placement until they were routed.
+
