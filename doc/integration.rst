@@ -38,21 +38,21 @@ its sign-off run holds.
 
 ``clk`` enters at the southeast corner, from the clock tap that also feeds the
 neighboring engine. The insertion delay and skew inside the block, measured
-from the pin over every register and macro clock pin of the fix run f04
+from the pin over every register and macro clock pin of the fix run f07
 with its extracted parasitics, are given below. The neighbor engines must
 balance to these figures. The limits are 350 ps on ``clk`` and 420 ps on
 ``ctrl_clk``, with 80 ps of skew, and the ``clk`` figures at SS miss them.
-The same tree read 396.4 ps and 124.8 ps at SS on the route r03 and
-366.8 ps and 93.8 ps on r02, so these figures move with the route by some
-tens of picoseconds. The database f04 fails the routing check (section 9).
+The same tree read 396.4 ps and 124.8 ps at SS on the route r03, 366.8 ps
+and 93.8 ps on r02 and 370.7 ps and 98.2 ps on f04, so these figures move
+with the route and the repairs by some tens of picoseconds.
 
 ==============  ======  =============  ============  ==========
 Clock           Corner  Insertion      Earliest      Skew
 ==============  ======  =============  ============  ==========
-``clk``         SS      370.7 ps       272.5 ps      98.2 ps
-``clk``         FF      258.3 ps       184.1 ps      74.2 ps
-``ctrl_clk``    SS      308.9 ps       284.1 ps      24.8 ps
-``ctrl_clk``    FF      217.2 ps       193.9 ps      23.3 ps
+``clk``         SS      365.8 ps       271.3 ps      94.6 ps
+``clk``         FF      256.9 ps       188.7 ps      68.3 ps
+``ctrl_clk``    SS      310.5 ps       283.1 ps      27.4 ps
+``ctrl_clk``    FF      218.2 ps       193.1 ps      25.0 ps
 ==============  ======  =============  ============  ==========
 
 ``ctrl_phase`` comes from the chip's clock generator, synchronous to ``clk``.
@@ -165,15 +165,13 @@ instances changed) and is the one taped out. Both have the same pins and
 outline.
 
 Neither is signed off. The base database of the current flow (fix run
-f04, sign-off run so05) misses setup by 11.4 ps at SS on three endpoints
-and hold by 5.6 ps at FF on two, with 17 pins over the 150 ps transition
-limit; its clock pins meet 60 ps at TT. Its routing, drawn a second time
-by the post-route and fix stages, fails the routing, DRC and LVS checks,
-whose cause is not yet found; the route r03, drawn once, passed them. The
-ECO, which reroutes the same way, has not been run on a routed base, so
-its figures before and after are not available. The static drop is 2.42%
-and the power on the random-payload workload 59.2 mW. The open items are
-kept in the README and in ``signoff/pending``.
+f07, sign-off run so06) meets setup with 25.2 ps at SS and passes the
+routing, DRC and LVS checks, but misses hold by 7.6 ps at FF on six
+endpoints and has five pins over the 150 ps transition limit at SS (worst
+162.8 ps). Its clock pins meet 60 ps at TT (57.6 ps). The static drop is
+2.41% and the power on the random-payload workload 59.2 mW. The ECO's
+figures before and after are in its run record once it has run. The open
+items are kept in the README and in ``signoff/pending``.
 
 10. Hand-off views
 ==================
