@@ -58,6 +58,8 @@ r05    a58b292  post-route   4, kept wires   -25.0   -63.8   -2.2    0         p
 f07    ce6ab7a  fix          4, kept wires   +23.0   0       -7.6    0         --     69,589      route.rst
 f08    ff1cf19  fix, pass 2  4, no splits    --      --      --      0         stuck  --          route.rst
 f09    4a42fb6  fix, pass 2  4, with retry   --      --      --      0         stuck  --          route.rst
+so06   0e20d23  sign-off     4, on f07       +25.2   0       -7.6    --        pass   69,589      signoff.rst
+e01    0e20d23  ECO          4, on f07       --      --      --      0         stuck  --          eco.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script

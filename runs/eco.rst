@@ -168,36 +168,43 @@ post-route stage now splits or buffers (design specification, section 4.3).
 5. Run on the routed base
 =========================
 
-The ECO has not run on a routed base to the end. Its detailed route draws
-every net again, and every database that the router drew a second time in
-this flow fails the ``routing``, ``drc`` and ``lvs`` checks
-(route.rst, section 6; signoff.rst, section 7). The base column below gives
-the fix run f04 and its sign-off run so05; the ECO column stays empty until
-the run is made.
+The ECO (run e01, commit 0e20d23 with the margins of commit ce6ab7a) was
+started on the base database of the fix run f07 (sign-off run so06). Its
+repair swapped the drivers of four clock nets in place
+(``lane1_3_middle7`` BUFx24, ``clk_delay_102`` BUFx16f, ``clk_delay_131``
+BUFx10, ``clk_delay_193`` BUFx8), inserted 15 repeaters and 56 hold buffers
+for 66 endpoints, and took 4.3 minutes. Its detailed route of the changed
+nets came down to one short on M6 and stayed there past its 26th
+iteration, as the base's second fix pass had (route.rst, section 7). The
+session ended before the route, its retry, the finish, the timing and the
+sign-off run of ``signoff/pme_eco.toml``, so the ECO column below stays
+empty.
 
 ==============================  ==========  ==========  ==========
 Figure                          Base        ECO         Limit
 ==============================  ==========  ==========  ==========
-Setup WNS, SS, ``func``         -11.4 ps    --          0
-Hold WNS, FF, ``func``          -5.6 ps     --          0
-Max transition, SS              224.8 ps    --          100 ps
+Setup WNS, SS, ``func``         +25.2 ps    --          0
+Hold WNS, FF, ``func``          -7.6 ps     --          0
+Max transition, SS              162.8 ps    --          100 ps
 Fanout                          met         --          24
-Clock pin slew, TT              49.8 ps     --          60 ps
-``clk`` insertion / skew, SS    371 / 98    --          350 / 80 ps
-IR drop                         2.42%       --          3%
-Cells                           69,807      --
-Hold buffer area share          4.93%       --          8%
+Clock pin slew, TT              57.6 ps     --          60 ps
+``clk`` insertion / skew, SS    366 / 95    --          350 / 80 ps
+IR drop                         2.41%       --          3%
+Cells                           69,589      --
+Hold buffer area share          4.94%       --          8%
 Added / resized / moved         --          --          3%
 ==============================  ==========  ==========  ==========
 
-The base column is at the base limits (5 ps hold uncertainty, 150 ps
-transition); at the tapeout limits it would read worse.
+The base column is so06 and the own checks on f07, at the base limits
+(5 ps hold uncertainty, 150 ps transition); at the tapeout limits it would
+read worse.
 
 6. Not checked
 ==============
 
-The detailed route of the ECO, its DRT-1231 retry on a real router stop,
-the extraction and the hand-off views of the routed databases have not run.
+The end of the ECO's detailed route, its retry on a router miss, its
+finish, extraction and sign-off run, and the hand-off views of the routed
+databases have not run.
 ``eco/finish.tcl`` ran on the unrouted trial database with its routing and
 antenna checks taken out, and placed fill, renamed 1,099 nets, passed the
 grid check and wrote the database, DEF and netlist, which ``flow/gds.py``

@@ -25,8 +25,10 @@ base database (fix run f07) misses two limits by a few picoseconds: hold
 by 7.6 ps at FF on 6 endpoints and the 150 ps transition limit on 5 pins at
 SS (worst 162.8 ps), both on nets of the post-route clock split. Every
 other check of the whole `signoff` run so06 passes, among them routing,
-DRC, LVS, setup, the clock pin slew and IR drop. The tapeout ECO is
-being run on this base; its sign-off run has not been made. The `clk` insertion delay and skew at SS
+DRC, LVS, setup, the clock pin slew and IR drop. The tapeout ECO was
+started on this base, and its detailed route stood at one short when the
+session ended, so the tapeout database has not been made
+(`runs/eco.rst`, section 5). The `clk` insertion delay and skew at SS
 miss their own targets (365.8 ps and 94.6 ps against 350 and 80 ps).
 
 The routing, DRC and LVS misses that blocked so05 are solved. OpenROAD's
@@ -93,9 +95,11 @@ Open, each with its figure in `signoff/pending` and the run records:
   f07, against 350 and 80 ps, after three tree structures
   (`runs/clock_tree.rst`, section 5). FF passes (256.9 and 68.3 ps), and
   `ctrl_clk` passes at both corners.
-- **Tapeout ECO, views and release 1.0**: the ECO runs on this base
-  (`runs/eco.rst`); its sign-off run and the views of both databases have
-  not been made yet.
+- **Tapeout ECO, views and release 1.0**: the ECO's repair ran on this
+  base (56 hold buffers, 15 repeaters, four clock drivers resized), and its
+  detailed route of the changes stood at one M6 short, as the second fix
+  pass had (`runs/eco.rst`, section 5). Its sign-off run, the views of
+  both databases and the release have not been made.
 - The placed count is 59,013 (69,589 after the fix stage) against a planned
   50,000, with four lanes kept.
 - The control port takes 4,344 cells against 2,500 planned.
