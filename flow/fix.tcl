@@ -19,10 +19,14 @@ source flow/incremental.tcl
 # routed, so their routes moved hold at FF by up to 16 ps in f07 (run record
 # of the route, section 7). The second pass (FIX_PASS=2) therefore splits
 # nothing and strengthens a slow register clock net's driver in place, which
-# keeps the net's extraction.
+# keeps the net's extraction. The second pass routes every net again
+# (route.mk), which moved hold by up to 23 ps and left one gate copy's net
+# at 180 ps (f12, run record of the route, section 8), so a third pass
+# (FIX_PASS=3) repairs on its extraction, routes only its changes, and
+# buffers the far loads of a clock net whose driver has no stronger cell.
 set pass   [expr {[info exists ::env(FIX_PASS)] ? $::env(FIX_PASS) : 1}]
-set input  [expr {$pass == 1 ? "post_route" : "fix"}]
-set stage  [expr {$pass == 1 ? "fix" : "fix2"}]
+set input  [expr {$pass == 1 ? "post_route" : ($pass == 2 ? "fix" : "fix[expr {$pass - 1}]")}]
+set stage  [expr {$pass == 1 ? "fix" : "fix$pass"}]
 
 read_db $build_dir/$input.odb
 source flow/parasitics.tcl
@@ -71,6 +75,7 @@ set fix_setup_margin  12
 set fix_hold_cap      3
 set clock_register_slew 50
 set clock_other_slew    85
+set clock_far_slew      120
 set clock_split_copies  4
 set_max_transition $fix_max_slew [current_design]
 set_max_fanout     $max_fanout   [current_design]
@@ -113,6 +118,9 @@ if {$pass > 1} {
 lappend figures [format "%-12s %d clock cells resized" $stage [dict size $clock_resized]]
 dict for {name master} $clock_resized {
     lappend figures [format "%-12s clock cell %s resized to %s" $stage $name $master]
+}
+if {$pass > 2} {
+    lappend figures {*}[buffer_far_clock_loads $clock_far_slew 20 40 BUFx16f_ASAP7_75t_SL $stage]
 }
 if {[catch {repair_timing -setup -setup_margin $fix_setup_margin} message]} {
     lappend figures [format "%-12s setup repair stopped: %s" $stage $message]

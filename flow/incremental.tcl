@@ -88,10 +88,55 @@ proc save_net_wires {file} {
     file delete $full
 }
 
+# Routes every net globally and gives the wires back to the nets that had
+# them, so that the nets without wires get guides that see the whole design.
+# The global router takes a net that has wires as routed and leaves it out
+# of its congestion, and its incremental mode stops on such nets (GRT-0703).
+# The wires are therefore saved as DEF, every net is routed globally with
+# all wires removed, and the saved wires are read back. Returns the number
+# of nets that keep their wires.
+proc global_route_keeping_wires {label saved congestion_report} {
+    global figures
+    set block [ord::get_db_block]
+    save_net_wires $saved
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr kept
+        }
+    }
+    set_global_routing_layer_adjustment M2    0.50
+    set_global_routing_layer_adjustment M3    0.30
+    set_global_routing_layer_adjustment M4    0.20
+    set_global_routing_layer_adjustment M5-M7 0.05
+    utl::teeStringBegin
+    global_route -congestion_iterations 30 -verbose -congestion_report_file $congestion_report
+    incremental_overflow $label [utl::teeStringEnd]
+    if {!([info exists ::reroute_all_nets] && $::reroute_all_nets)} {
+        read_def -floorplan_initialize $saved
+    }
+    set restored [llength [lsearch -all -not [lmap net [$block getNets] { $net getWire }] NULL]]
+    if {!([info exists ::reroute_all_nets] && $::reroute_all_nets) && $restored != $kept} {
+        error "$label: $restored of $kept kept wires read back"
+    }
+    global_connect
+    return $restored
+}
+
 # Iterations of each detailed route of the changes. The routes of r05 and
-# f07 ended clean after 16 and 8; a miss left after 30 is handed to the
-# retry below instead of the router's remaining iterations.
-set ::route_change_iterations 30
+# f07 ended clean after 16 and 8, and f08 to f10 stood at one miss from the
+# ninth iteration on; a miss left after 20 is handed to the retry below
+# instead of the router's remaining iterations.
+set ::route_change_iterations 20
+
+# REROUTE_ALL_NETS=1 routes every net again, globally and in detail, after
+# the edits: every wire is removed and the detailed router runs its full
+# course. The extraction of the stage before then no longer holds for any
+# net, so the stage's own extraction judges the result.
+set ::reroute_all_nets [expr {[info exists ::env(REROUTE_ALL_NETS)] && $::env(REROUTE_ALL_NETS)}]
 
 # Legalises the new and resized cells, destroys the wires of every changed
 # net and routes them again, globally and in detail. Returns
@@ -154,38 +199,9 @@ proc route_changes {label start_state start_pins drc_report} {
     lappend figures [format "%-12s changed %d cells; %d nets rerouted, %d wires removed" $label $changed \
         [dict size $touched] $destroyed]
 
-    # The global router takes a net that has wires as routed and leaves it
-    # out of its congestion, and its incremental mode stops on such nets
-    # (GRT-0703). The kept wires are therefore saved as DEF, every net is
-    # routed globally with all wires removed, and the saved wires are read
-    # back, so that the changed nets get guides that see the whole design.
-    set saved [file rootname $drc_report]_wires.def
-    save_net_wires $saved
-    set kept 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr kept
-        }
-    }
-    set_global_routing_layer_adjustment M2    0.50
-    set_global_routing_layer_adjustment M3    0.30
-    set_global_routing_layer_adjustment M4    0.20
-    set_global_routing_layer_adjustment M5-M7 0.05
-    utl::teeStringBegin
-    global_route -congestion_iterations 30 -verbose -congestion_report_file [file rootname $drc_report]_congestion.rpt
-    incremental_overflow $label [utl::teeStringEnd]
-    if {!([info exists ::reroute_all_nets] && $::reroute_all_nets)} {
-        read_def -floorplan_initialize $saved
-    }
-    set restored [llength [lsearch -all -not [lmap net [$block getNets] { $net getWire }] NULL]]
-    if {!([info exists ::reroute_all_nets] && $::reroute_all_nets) && $restored != $kept} {
-        error "$label: $restored of $kept kept wires read back"
-    }
+    set restored [global_route_keeping_wires $label [file rootname $drc_report]_wires.def \
+        [file rootname $drc_report]_congestion.rpt]
     lappend figures [format "%-12s %d nets keep their wires" $label $restored]
-    global_connect
 
     # The router can stop on a pin without an access point (DRT-1231), on a
     # net that the repair left alone. Such nets lose their wires too, and the
@@ -193,7 +209,8 @@ proc route_changes {label start_state start_pins drc_report} {
     set route_log ""
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::route_change_iterations} message]
+        set iterations [expr {$::reroute_all_nets ? 64 : $::route_change_iterations}]
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $iterations} message]
         set route_log [utl::teeStringEnd]
         if {!$failed} break
         if {$message ne "DRT-1231" || $attempt == 3} {
@@ -225,8 +242,15 @@ proc route_changes {label start_state start_pins drc_report} {
     }
 
     # A miss left beside kept wires can be one that the router may not rip
-    # up, such as a short between a kept net and a changed one. The nets in
-    # the router's report lose their wires and are drawn again, twice at most.
+    # up, such as a short between a kept net and a changed one. The global
+    # route sees no kept wire, so it can lead a changed net through a region
+    # whose tracks the kept wires fill: in f08 and f09 nearly every M6 track
+    # within 1.5 um of the short carried a kept wire across it, and rerouting
+    # the two shorted nets on their old guides put them back on the same
+    # track (run record of the route, section 8). The nets in the router's
+    # report therefore lose their wires and get new guides from a global
+    # route that has no capacity on the miss's layer within 2 um of it
+    # (5 um in the second retry), while every other net keeps its wires.
     set violations [drt::detailed_route_num_drvs]
     for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
         set report [read [set handle [open $drc_report]]][close $handle]
@@ -241,10 +265,44 @@ proc route_changes {label start_state start_pins drc_report} {
         dict for {name net} $offenders {
             odb::dbWire_destroy [$net getWire]
         }
-        lappend figures [format "%-12s %d misses left, wires of their %d nets removed: %s" $label $violations \
-            [dict size $offenders] [join [dict keys $offenders] " "]]
+        set margin [expr {$retry == 1 ? 2.0 : 5.0}]
+        set windows 0
+        foreach {all x0 y0 x1 y1 layer} [regexp -all -inline \
+                {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
+            # A miss on a cut layer closes the metal layers on both sides.
+            set layers $layer
+            if {[regexp {^V(\d)$} $layer -> below]} {
+                set layers [list M$below M[expr {$below + 1}]]
+            }
+            foreach metal $layers {
+                if {![regexp {^M[2-7]$} $metal]} continue
+                set_global_routing_region_adjustment [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                    [expr {$x1 + $margin}] [expr {$y1 + $margin}]] -layer $metal -adjustment 1.0
+                incr windows
+            }
+        }
+        lappend figures [format "%-12s %d misses left, wires of their %d nets removed (%s), %d regions closed to the global route within %.0f um" \
+            $label $violations [dict size $offenders] [join [dict keys $offenders] " "] $windows $margin]
+        global_route_keeping_wires $label [file rootname $drc_report]_retry_wires.def \
+            [file rootname $drc_report]_retry_congestion.rpt
         utl::teeStringBegin
         detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::route_change_iterations
+        set route_log [utl::teeStringEnd]
+        set violations [drt::detailed_route_num_drvs]
+    }
+    # A miss that the retries leave is drawn again with every other net:
+    # all wires are removed and the whole design is routed from a new
+    # global route, as REROUTE_ALL_NETS does.
+    if {$violations > 0 && !$::reroute_all_nets} {
+        lappend figures [format "%-12s %d misses left after the retries, every net routed again" $label $violations]
+        set ::reroute_all_nets 1
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route_keeping_wires $label [file rootname $drc_report]_all_wires.def \
+            [file rootname $drc_report]_all_congestion.rpt
+        utl::teeStringBegin
+        detailed_route -output_drc $drc_report -verbose 1
         set route_log [utl::teeStringEnd]
         set violations [drt::detailed_route_num_drvs]
     }
@@ -320,4 +378,82 @@ proc strengthen_clock_drivers {limit registers passes} {
         if {!$swapped} break
     }
     return $resized
+}
+
+# Buffers the far loads of each clock net whose driver is already the
+# strongest of its kind and whose loads see more than limit ps. Loads more
+# than near um from the driver are grouped around the farthest one (within
+# group um of it), and each group gets a buffer a third of the way from its
+# centre toward the driver. In f12 the gate copy region5_split2 of lane 0,
+# an ICGx8DC at x = 164 um, drove three leaf copies at x = 228 um over about
+# 100 um of wire, with 180 ps at their inputs. Returns one line a buffer.
+proc buffer_far_clock_loads {limit near group buffer_cell label} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set lines {}
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set driver ""
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            if {![$iterm isInputSignal]} continue
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew ne "INF"} { set worst [expr {max($worst, $slew)}] }
+            lappend loads $iterm
+        }
+        if {$driver eq "" || $worst <= $limit} continue
+        if {[stronger_master [[$driver getMaster] getName]] ne ""} continue
+        lappend candidates [list $net $driver $loads $worst]
+    }
+    foreach candidate $candidates {
+        lassign $candidate net driver loads worst
+        set box [$driver getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set far {}
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$distance > $near} { lappend far [list $iterm $x $y $distance] }
+        }
+        set far [lsort -real -decreasing -index 3 $far]
+        set count 0
+        while {[llength $far]} {
+            lassign [lindex $far 0] seed sx sy
+            set members {}
+            set rest {}
+            foreach load $far {
+                lassign $load iterm x y
+                if {abs($x - $sx) + abs($y - $sy) <= $group} { lappend members $load } else { lappend rest $load }
+            }
+            set far $rest
+            set cx 0.0
+            set cy 0.0
+            set pins {}
+            foreach load $members {
+                lassign $load iterm x y
+                set cx [expr {$cx + $x / [llength $members]}]
+                set cy [expr {$cy + $y / [llength $members]}]
+                lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+            set bx [expr {$cx + ($dx - $cx) / 3.0}]
+            set by [expr {$cy + ($dy - $cy) / 3.0}]
+            incr count
+            set name "[$driver getName]_far$count"
+            insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $pins \
+                -location [list $bx $by] -buffer_name $name -net_name ${name}_net
+            set new_net [$block findNet ${name}_net]
+            if {$new_net ne "NULL"} { $new_net setSigType CLOCK }
+            lappend lines [format "%-12s clock net %s (%.1f ps): buffer %s at (%.1f, %.1f) drives %d far loads" \
+                $label [$net getName] $worst $name $bx $by [llength $members]]
+        }
+    }
+    return $lines
 }

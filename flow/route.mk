@@ -2,7 +2,7 @@
 # route.mk    routing, finish and GDS stage targets
 # ----------------------------------------------------------------------------
 
-.PHONY: route post-route fix fix2 final
+.PHONY: route post-route fix fix2 fix3 final
 
 KLAYOUT := klayout -zz
 
@@ -34,19 +34,28 @@ $(BUILD_DIR)/fix.odb: $(BUILD_DIR)/fix.stamp
 	$(call openroad,fix,,flow/fix.tcl)
 	@cat $(BUILD_DIR)/reports/fix.txt
 
-# A second pass on the fix stage's extraction, without clock splits. It is
-# not part of the chain to the GDS: its route stalled on one M6 short (run
-# record of the route, section 7).
+# A second pass on the fix stage's extraction, without clock splits. Its
+# route of the changes stalled on one M6 short beside kept wires however its
+# nets were drawn again (run record of the route, section 8), so it routes
+# every net again.
 fix2: $(BUILD_DIR)/fix2.odb
 $(BUILD_DIR)/fix2.stamp: $(BUILD_DIR)/fix.odb FORCE
-	@$(STAMP) $@ $< $(BUILD_DIR)/fix.spef flow/fix.tcl flow/incremental.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+	@$(STAMP) $@ $< $(BUILD_DIR)/fix.spef flow/fix.tcl flow/incremental.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) REROUTE_ALL_NETS=1 $(TOOLS)
 $(BUILD_DIR)/fix2.odb: $(BUILD_DIR)/fix2.stamp
-	$(call openroad,fix2,FIX_PASS=2,flow/fix.tcl)
+	$(call openroad,fix2,FIX_PASS=2 REROUTE_ALL_NETS=1,flow/fix.tcl)
 	@cat $(BUILD_DIR)/reports/fix2.txt
+
+# A third pass on the second's extraction, routing only its changes
+fix3: $(BUILD_DIR)/fix3.odb
+$(BUILD_DIR)/fix3.stamp: $(BUILD_DIR)/fix2.odb FORCE
+	@$(STAMP) $@ $< $(BUILD_DIR)/fix2.spef flow/fix.tcl flow/incremental.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+$(BUILD_DIR)/fix3.odb: $(BUILD_DIR)/fix3.stamp
+	$(call openroad,fix3,FIX_PASS=3,flow/fix.tcl)
+	@cat $(BUILD_DIR)/reports/fix3.txt
 
 # The final timing runs one corner a session.
 final: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/fix.odb FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/fix3.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/final_timing.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(call openroad,finish,,flow/finish.tcl)

@@ -484,3 +484,101 @@ from 59 misses to one after two iterations and stayed there. f09 was
 stopped in its second retry, and its cause was not looked into further.
 The second pass stays in the flow as ``make fix2`` but is not part of the
 chain to the GDS, so the base database is f07's.
+
+8. The M6 short of the second fix pass
+======================================
+
+Where it lies
+-------------
+
+The short that stopped f08 and f09 lies inside a horizontal M6 corridor
+between x = 130 and 150 um at y = 69.5 to 72.5 um. The kept wires that f09
+saved before its route (``fix2_drc_wires.def``, read with a small script)
+fill nearly every one of the 47 M6 tracks there over the short's 4 um span:
+long nets of the crossbar and the lane tails, 20 to 60 um each. The net
+``_35566_`` is one of them, on the track at y = 70.992 um, and
+``net39465`` is a net of the pass's own repair that the router drew on the
+same track. The global route of the changes sees no kept wire (it runs
+with every wire removed, section 7), so it can hand a changed net a path
+through a region that the kept wires fill.
+
+Three retries
+-------------
+
+f10 (uncommitted retry): the retry also removed the wires of every kept
+net within 1 um of the short on its layer (48 nets) and routed them again
+on their guides. The route went from 608 misses to 61 in three iterations
+and stayed there; it was stopped in its fourth.
+
+f11 (uncommitted retry): the retry removed the two shorted nets' wires,
+closed M6 to the global route within 2 um of the short
+(``set_global_routing_region_adjustment``, M6 resources down by 658), and
+routed globally again with every other net keeping its wires, so that the
+two nets got new guides. The detailed route went from 14 misses to 7 and
+then to the same short, a few nanometres from the first:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:_35566_ net:net39465
+           bbox = (137.0770, 70.9760) - (141.1520, 71.0080) on Layer M6
+
+The router thus puts both nets on that track with new guides as with old
+ones. The cause inside the router was not found: the stage writes no
+database when its route fails, so the router's final wires of the two
+nets were not read. The second retry of f11 was stopped.
+
+f12 (``make fix2``, this commit) routes every net again after the pass's
+edits (``REROUTE_ALL_NETS=1``): every wire is removed, the whole design is
+routed globally and in detail, and the stage's own extraction judges the
+result. A route of the changes that still has misses after its two retries
+now falls back to the same whole route (``flow/incremental.tcl``), so the
+tapeout ECO cannot stall the same way.
+
+f12 ran the second pass so (commit of this section's first version). Its
+repair matched f08's, then every net was routed again: the detailed router
+ended clean after six iterations, and the stage took 50 minutes on eight
+threads. The whole new route moved the repaired paths, as f04 and f05 had
+(section 6): hold at FF fell from +8.1 ps at the repair to -14.6 ps on
+three endpoints, setup at SS from +21.2 to +9.9 ps, and 580 pins came out
+over the stage's 100 ps repair target.
+
+.. code-block:: text
+
+   fix2 before  ss  setup wns     23.0  tns        0.0  hold wns      9.9  tns        0.0
+   fix2 before  ff  setup wns    209.5  tns        0.0  hold wns     -7.6  tns      -22.0
+   fix2         26 clock cells resized
+   fix2 repair  ss  setup wns     21.2  tns        0.0  hold wns     21.5  tns        0.0
+   fix2 repair  ff  setup wns    209.7  tns        0.0  hold wns      8.1  tns        0.0
+   fix2         changed 72 cells; 137 nets rerouted, 93 wires removed
+   fix2         0 nets keep their wires
+   fix2         drc 0  wire length 808505 um  vias 821142
+   fix2 after   ss  setup wns      9.9  tns        0.0  hold wns     15.9  tns        0.0
+   fix2 after   ff  setup wns    198.1  tns        0.0  hold wns    -14.6  tns      -42.2
+   fix2         after  slew 580  capacitance 0  fanout 0
+   fix2         register clock pins over 60 ps at SS 0, worst 0.0 ps
+
+The three hold misses end on flops of one leaf copy in lane 0's compare
+unit. Their capture clock passes the gate copy ``u_cell_region5_split2``,
+an ICGx8DC at x = 164 um, which the first fix pass had given three leaf
+copies at x = 228 um and one at (196, 107): about 100 um of wire with
+180 ps at the leaf inputs and 74 ps in the leaf at FF. The worst FF hold
+path, from the report of f12:
+
+.. code-block:: text
+
+   Startpoint: g_lane[0].u_lane.u_compare.byte_equal_q[17]_reg
+   Endpoint: g_lane[0].u_lane.u_compare.length_mask_q[30]_reg
+     24.00  206.44 ^ u_clocks.g_lane_gate[0].u_lane_gate.u_cell_region5_split2/GCLK (ICGx8DC_ASAP7_75t_SL)
+     73.72  280.16 ^ lane0_5_leaf6_split3/Y (BUFx12f_ASAP7_75t_SL)
+    -14.60   slack (VIOLATED)
+
+The gate has no stronger cell. A third pass (``FIX_PASS=3``, ``make
+fix3``) therefore repairs on f12's extraction, buffers the far loads of
+each clock net whose driver has no stronger cell and whose loads see more
+than 120 ps (``buffer_far_clock_loads``, a BUFx16f a third of the way from
+each group of far loads toward the driver), and routes only its changes.
+On f12's database, with the new nets estimated from placement, the two
+buffers that it puts on that net take the worst hold path from -14.6 to
++5.1 ps and the leaf delay from 74 to 28 ps. The final stage reads the
+third pass's database.
