@@ -108,6 +108,13 @@ if {$pass == 1} {
     }
 }
 
+# Far clock loads are buffered before the design repair: after it, the gate
+# copy's net of f12 read 100.0 ps instead of 180 ps in the same session,
+# and f13 buffered nothing.
+if {$pass > 2} {
+    lappend figures {*}[buffer_far_clock_loads $clock_far_slew 20 40 BUFx16f_ASAP7_75t_SL $stage]
+}
+
 # The design repair comes first, as in the ECO: a cell swap straight after
 # the extraction is read stops on EST-0104.
 repair_design
@@ -118,9 +125,6 @@ if {$pass > 1} {
 lappend figures [format "%-12s %d clock cells resized" $stage [dict size $clock_resized]]
 dict for {name master} $clock_resized {
     lappend figures [format "%-12s clock cell %s resized to %s" $stage $name $master]
-}
-if {$pass > 2} {
-    lappend figures {*}[buffer_far_clock_loads $clock_far_slew 20 40 BUFx16f_ASAP7_75t_SL $stage]
 }
 if {[catch {repair_timing -setup -setup_margin $fix_setup_margin} message]} {
     lappend figures [format "%-12s setup repair stopped: %s" $stage $message]

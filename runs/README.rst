@@ -60,6 +60,12 @@ f08    ff1cf19  fix, pass 2  4, no splits    --      --      --      0         s
 f09    4a42fb6  fix, pass 2  4, with retry   --      --      --      0         stuck  --          route.rst
 so06   0e20d23  sign-off     4, on f07       +25.2   0       -7.6    --        pass   69,589      signoff.rst
 e01    0e20d23  ECO          4, on f07       --      --      --      0         stuck  --          eco.rst
+f10    --       fix, pass 2  4, near nets    --      --      --      0         stuck  --          route.rst
+e02    --       ECO          4, near nets    --      --      --      0         --     --          eco.rst
+f11    --       fix, pass 2  4, new guides   --      --      --      0         stuck  --          route.rst
+e03    --       ECO          4, new guides   --      --      --      0         --     --          eco.rst
+f12    43c368f  fix, pass 2  4, all nets     +9.9    0       -14.6   0         0      69,633      route.rst
+e04    43c368f  ECO          4, all nets     +7.5    0       -7.1    0         0      69,660      eco.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -88,6 +94,9 @@ iterations only, to count its patches (route.rst, section 7). r05 is the
 post-route stage that reads the route's extraction from its own session,
 routes only the nets it changed and writes its database before extracting;
 its DRC column is the ``routing`` check of sign-off. f08 and f09 were
-stopped with one short left in their detailed route ("stuck"). sc07 flushed all eight chains of r02 with
+stopped with one short left in their detailed route ("stuck"), f10 and
+f11 in their retries (route.rst, section 8), and e02 and e03 were stopped
+with them. f12 and e04 routed every net again; their DRC column is the
+router's count, and e04's hold is at the tapeout's 10 ps uncertainty. sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

@@ -214,3 +214,37 @@ modes' constraints and both corners' timing models. The MCMM scenes of this
 OpenROAD version were tried for repairing both modes in one session, but
 ``func`` lost its clocks there, so the flow reads the ``shift`` constraints
 over ``func``'s instead.
+
+6. Trials of the route on f07
+=============================
+
+The ECO shares the route of the changes with the base's fix stages
+(``flow/incremental.tcl``), and its repair on f07 gives a net of the same
+name and place as the second fix pass's, ``net39465``, with the same M6
+short. Each retry tried for the base was run on the ECO beside it
+(route.rst, section 8). e02 (the kept nets near the short rerouted too)
+and e03 (new guides for the shorted nets) were stopped with their base
+runs. e04 (commit 43c368f with ``REROUTE_ALL_NETS=1``) routed every net
+again after the same repair:
+
+.. code-block:: text
+
+   eco base     ff  setup wns    209.5  tns        0.0  hold wns    -12.6  tns      -87.7
+   eco base     slew over limit    93  worst  162.8 ps  capacitance 0  fanout 0
+   eco repair   ss  setup wns     29.4  tns        0.0  hold wns     17.3  tns        0.0
+   eco repair   ff  setup wns    207.3  tns        0.0  hold wns      6.1  tns        0.0
+   eco          changed before legalisation 77 of 69589 cells, 0.11%
+   eco          drc 0  wire length 810897 um  vias 822363
+   eco          step route              54.5 min  peak  18.0 GB
+   eco    func  ss  setup wns      7.5  tns        0.0  hold wns     20.5  tns        0.0
+   eco    func  ss  slew over limit   694  worst  186.7 ps  capacitance 0  fanout 0
+   eco    func  ff  setup wns    186.7  tns        0.0  hold wns     -7.1  tns      -19.2
+
+The whole route was clean, but it moved hundreds of nets that the base
+had repaired to 100 ps back over the tapeout's 100 ps limit (694 pins at
+SS, worst 186.7 ps), and hold at FF from +6.1 ps at the repair to -7.1 ps.
+A whole route therefore cannot serve the ECO, which must keep the base's
+wires. The fallback to a whole route in ``flow/incremental.tcl`` keeps the
+stage from stalling, and the sign-off run then shows such misses. e04's
+database was not signed off, since its base is not the one that the flow
+now builds.
