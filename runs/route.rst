@@ -582,3 +582,31 @@ On f12's database, with the new nets estimated from placement, the two
 buffers that it puts on that net take the worst hold path from -14.6 to
 +5.1 ps and the leaf delay from 74 to 28 ps. The final stage reads the
 third pass's database.
+
+f13 ran the third pass of commit 43c368f on f12. It strengthened eleven
+clock cells in place, inserted 207 repeaters for 217 nets over the 100 ps
+repair target and 25 hold buffers, and routed its 516 changed nets while
+71,362 nets kept their wires; the router ended clean after three
+iterations.
+
+.. code-block:: text
+
+   fix3 before  ss  setup wns     21.0  tns        0.0  hold wns     15.9  tns        0.0
+   fix3 before  ff  setup wns    193.8  tns        0.0  hold wns    -14.6  tns      -42.2
+   fix3 repair  ss  setup wns     21.1  tns        0.0  hold wns     18.4  tns        0.0
+   fix3 repair  ff  setup wns    193.9  tns        0.0  hold wns      8.1  tns        0.0
+   fix3         changed 259 cells; 516 nets rerouted, 284 wires removed
+   fix3         71362 nets keep their wires
+   fix3         drc 0  wire length 807081 um  vias 824909
+   fix3 after   ss  setup wns     16.9  tns        0.0  hold wns     21.7  tns        0.0
+   fix3 after   ff  setup wns    190.4  tns        0.0  hold wns      7.3  tns        0.0
+   fix3         after  slew 55  capacitance 0  fanout 0
+   fix3         register clock pins over 60 ps at SS 1, worst 60.1 ps
+
+Kept wires held the repaired paths this time: hold at FF moved from +8.1
+to +7.3 ps from the repair to the stage's own extraction. But f13 buffered
+no clock net: it looked for far loads after the design repair, and in that
+session the gate copy's net read 100.0 ps, so its leaf inputs stayed at
+179 ps (``fix3_electrical.txt``). A trial on f13's database showed the
+same reading after ``repair_design``. The far loads are now buffered
+before the design repair (commit db2db03, run f14).

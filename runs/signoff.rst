@@ -258,3 +258,40 @@ split. Routing, DRC and LVS pass again, as on r03. The clock pin slew is
 and buffer copies that the post-route and fix stages made; their new nets
 were timed from placement until they were routed.
 
+
+9. Run so07
+===========
+
+so07 ran the whole configuration of commit 43c368f (without ``--record``)
+on the base database of the third fix pass f13 (route.rst, section 8):
+f07 taken through a second pass that routed every net again (f12) and a
+third that routed only its own changes.
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed, 301 s
+           fail slew/func/SS: 3 pins over; worst lane0_5_leaf6_split3/A 0.1792 ns (at most 0.15),
+                lane0_5_leaf6_split1/A 0.1721 ns (at most 0.15)
+   FAIL  slack        36 of 37 items passed, 307 s
+           fail pending/hold/*: nothing fails under the pending row pme:slack:hold/*: remove the row
+   PASS  lvs          7 of 7 items passed, 427 s
+   PASS  ir           2 of 2 items passed, 967 s
+   PASS  routing      6 of 6 items passed, 1062 s
+   PASS  mutants      2 of 2 items passed, 1172 s
+   PASS  drc          3 of 3 items passed, 1201 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF FAIL pme (not signed off): 27 passed; failed: slack; open: electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+Hold is met at every corner and mode for the first time: +7.3 ps at FF
+(``byte_equal_q[20]`` to ``byte_equal_q[19]/SI`` in lane 3's compare unit),
++14.3 ps at TT and +21.7 ps at SS. Setup is met by +14.8 ps at SS on the
+output budget of ``ing_credit_clear`` and by +30.2 ps between registers.
+``slack`` failed only on the hold row of ``signoff/pending``, which was
+removed after the run. The three transition misses are the gate copy's net
+of section 8 of the route record, 179.2 ps at SS. Routing, DRC and LVS
+pass; the clock pin slew is 57.0 ps at TT, the static drop 2.41%, and power
+59.3 mW at the workload. The own checks on f13 pass except
+``check-clock-tree`` at SS: ``clk`` insertion 371.4 ps and skew 91.1 ps
+(latest at ``u_core_reset_sync.stage1_q_reg``), against 350 and 80 ps; FF
+passes with 266.4 and 74.2 ps, and ``ctrl_clk`` with 333.7 ps at SS.
