@@ -610,3 +610,33 @@ session the gate copy's net read 100.0 ps, so its leaf inputs stayed at
 179 ps (``fix3_electrical.txt``). A trial on f13's database showed the
 same reading after ``repair_design``. The far loads are now buffered
 before the design repair (commit db2db03, run f14).
+
+f14 ran the third pass of commit db2db03 on f12. It put two BUFx16f on
+the gate copy's net, one for the three leaf copies at x = 228 um and one
+for the leaf copy at (196, 107), then repaired and routed 503 changed nets
+while 71,369 kept their wires; the router ended clean.
+
+.. code-block:: text
+
+   fix3         clock net u_clocks.g_lane_gate\[0\].u_lane_gate.u_cell_region5_split2_net (180.4 ps):
+                buffer u_clocks.g_lane_gate\[0\].u_lane_gate.u_cell_region5_split2_far1 at (207.7, 143.9) drives 3 far loads
+   fix3         clock net u_clocks.g_lane_gate\[0\].u_lane_gate.u_cell_region5_split2_net (180.4 ps):
+                buffer u_clocks.g_lane_gate\[0\].u_lane_gate.u_cell_region5_split2_far2 at (186.4, 119.2) drives 1 far loads
+   fix3 repair  ss  setup wns     21.1  tns        0.0  hold wns     18.4  tns        0.0
+   fix3 repair  ff  setup wns    193.9  tns        0.0  hold wns      8.1  tns        0.0
+   fix3         changed 253 cells; 503 nets rerouted, 277 wires removed
+   fix3         71369 nets keep their wires
+   fix3         drc 0  wire length 807081 um  vias 825231
+   fix3 after   ss  setup wns     17.2  tns        0.0  hold wns     21.9  tns        0.0
+   fix3 after   ff  setup wns    190.5  tns        0.0  hold wns      0.7  tns        0.0
+   fix3         after  slew 51  capacitance 0  fanout 0
+   fix3         register clock pins over 60 ps at SS 0, worst 0.0 ps
+
+The worst transition is now 123.5 ps (a data pin in lane 0's compare unit),
+under the base's 150 ps. Hold at FF came out at +0.7 ps
+(``pattern_q[103]`` to ``pattern_q[80]`` in lane 0's compare unit, behind
+the new buffers), 7.4 ps less than the repair saw: the two new clock nets
+were timed from placement until routed, as the split nets of f07 were.
+f14 ran in a folder of its own while f13's sign-off run used the main
+build, and its database was then taken into the main build as
+``fix3.odb``.

@@ -35,8 +35,11 @@ The three misses are the inputs of three leaf copies that one gate copy
 of lane 0, already the kit's strongest clock gate, drives over about
 100 um of wire. The third fix pass buffers such far loads, but in f13 it
 looked for them after the design repair, in whose session the net read
-100 ps; it now looks first (commit db2db03), and that run (f14) had not
-been signed off when these figures were written.
+100 ps; it now looks first (commit db2db03). That run, f14, buffered the
+net; its final timing shows no pin over 150 ps at any corner (worst
+123.5 ps) and hold +0.7 ps at FF, so the transition row of
+`signoff/pending` was removed. Its whole sign-off run had not ended when
+these figures were written, and the figures below are still f13's.
 
 The M6 short that stalled the second fix pass (f08 to f11) was never
 cleared by redrawing the shorted nets, with their old guides or with new
