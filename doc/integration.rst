@@ -38,21 +38,23 @@ its sign-off run holds.
 
 ``clk`` enters at the southeast corner, from the clock tap that also feeds the
 neighboring engine. The insertion delay and skew inside the block, measured
-from the pin over every register and macro clock pin of the fix run f07
-with its extracted parasitics, are given below. The neighbor engines must
+from the pin over every register and macro clock pin of the fix run f14
+with its extracted parasitics (``make own-checks`` on commit db2db03's
+final database), are given below. The neighbor engines must
 balance to these figures. The limits are 350 ps on ``clk`` and 420 ps on
 ``ctrl_clk``, with 80 ps of skew, and the ``clk`` figures at SS miss them.
 The same tree read 396.4 ps and 124.8 ps at SS on the route r03, 366.8 ps
-and 93.8 ps on r02 and 370.7 ps and 98.2 ps on f04, so these figures move
-with the route and the repairs by some tens of picoseconds.
+and 93.8 ps on r02, 370.7 ps and 98.2 ps on f04, 365.8 ps and 94.6 ps on
+f07 and 371.4 ps and 91.1 ps on f13, so these figures move with the route
+and the repairs by some tens of picoseconds.
 
 ==============  ======  =============  ============  ==========
 Clock           Corner  Insertion      Earliest      Skew
 ==============  ======  =============  ============  ==========
-``clk``         SS      365.8 ps       271.3 ps      94.6 ps
-``clk``         FF      256.9 ps       188.7 ps      68.3 ps
-``ctrl_clk``    SS      310.5 ps       283.1 ps      27.4 ps
-``ctrl_clk``    FF      218.2 ps       193.1 ps      25.0 ps
+``clk``         SS      374.3 ps       280.6 ps      93.7 ps
+``clk``         FF      258.3 ps       192.4 ps      66.0 ps
+``ctrl_clk``    SS      325.5 ps       291.5 ps      34.0 ps
+``ctrl_clk``    FF      232.2 ps       201.3 ps      30.9 ps
 ==============  ======  =============  ============  ==========
 
 ``ctrl_phase`` comes from the chip's clock generator, synchronous to ``clk``.
@@ -164,14 +166,15 @@ late change (hold uncertainty 10 ps, transition 100 ps, at most 3% of the
 instances changed) and is the one taped out. Both have the same pins and
 outline.
 
-Neither is signed off. The base database of the current flow (fix run
-f07, sign-off run so06) meets setup with 25.2 ps at SS and passes the
-routing, DRC and LVS checks, but misses hold by 7.6 ps at FF on six
-endpoints and has five pins over the 150 ps transition limit at SS (worst
-162.8 ps). Its clock pins meet 60 ps at TT (57.6 ps). The static drop is
-2.41% and the power on the random-payload workload 59.2 mW. The ECO's
-figures before and after are in its run record once it has run. The open
-items are kept in the README and in ``signoff/pending``.
+The base database (fix run f14) is signed off at the base limits: the
+whole sign-off run so09 gives SIGNOFF PASS, with setup met by 16.8 ps at
+SS, hold by 0.7 ps at FF, the worst transition 123.5 ps, the clock pins at
+55.5 ps at TT, a static drop of 2.41% and 59.3 mW on the random-payload
+workload. Its ``clk`` insertion delay and skew at SS (374.3 ps and
+93.7 ps) exceed the 350 ps and 80 ps of the requirements, which the
+neighbor engines must allow for (section 2). The tapeout database is not
+signed off; the ECO's figures before and after are in its run record. The
+open items are kept in the README and in ``signoff/pending``.
 
 10. Hand-off views
 ==================

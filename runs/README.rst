@@ -69,6 +69,8 @@ e04    43c368f  ECO          4, all nets     +7.5    0       -7.1    0         0
 f13    43c368f  fix, pass 3  4, kept wires   +16.9   0       +7.3    0         0      69,865      route.rst
 so07   43c368f  sign-off     4, on f13       +14.8   0       +7.3    --        pass   69,865      signoff.rst
 f14    db2db03  fix, pass 3  4, far buffers  +17.2   0       +0.7    0         0      69,859      route.rst
+so08   a2309d7  sign-off     4, on f14       +16.8   0       +0.7    --        pass   69,859      signoff.rst
+so09   67065b2  sign-off     4, on f14       +16.8   0       +0.7    --        pass   69,859      signoff.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script

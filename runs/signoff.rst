@@ -295,3 +295,58 @@ pass; the clock pin slew is 57.0 ps at TT, the static drop 2.41%, and power
 ``check-clock-tree`` at SS: ``clk`` insertion 371.4 ps and skew 91.1 ps
 (latest at ``u_core_reset_sync.stage1_q_reg``), against 350 and 80 ps; FF
 passes with 266.4 and 74.2 ps, and ``ctrl_clk`` with 333.7 ps at SS.
+
+10. Run so08
+============
+
+so08 ran the whole configuration of commit a2309d7 with
+``--record`` on the base database of the fix run f14 (route.rst, section
+8). The transition row of ``signoff/pending`` was removed while the run
+was under way, after f14's final timing showed no pin over 150 ps; the run
+had read the file at its start, and its one failure is that row:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 191 s
+           fail pending/slew/*: nothing fails under the pending row pme:electrical:slew/*: remove the row
+   PASS  slack        36 of 36 items passed, 195 s
+   PASS  lvs          7 of 7 items passed, 333 s
+   PASS  routing      6 of 6 items passed, 661 s
+   PASS  mutants      2 of 2 items passed, 762 s
+   PASS  ir           2 of 2 items passed, 786 s
+   PASS  drc          3 of 3 items passed, 958 s
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL pme (not signed off): 27 passed; failed: electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every measured item passes. Setup +16.8 ps at SS (the output budget of
+``ing_credit_clear``; +28.3 ps between registers), hold +0.7 ps at FF
+(``pattern_q[103]`` to ``pattern_q[80]/SI`` in lane 0's compare unit),
++14.2 ps at TT and +21.9 ps at SS; worst transition 123.5 ps at SS, worst
+fanout 24 of 24; clock pin slew 55.5 ps at TT; static drop 2.41%; power
+59.3 mW. The run was repeated with the row gone (so09).
+
+11. Run so09
+============
+
+so09 ran the whole configuration of commit 67065b2, with ``--record`` and
+an empty ``signoff/pending``, on the same database as so08 (fix run f14).
+``runs/signoff.csv`` holds its figures.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 258 s
+   PASS  slack        36 of 36 items passed, 261 s
+   PASS  routing      6 of 6 items passed, 860 s
+   PASS  ir           2 of 2 items passed, 964 s
+   PASS  mutants      2 of 2 items passed, 964 s
+   PASS  drc          3 of 3 items passed, 1055 s
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The base database is signed off at the base limits: setup +16.8 ps at SS,
+hold +0.7 ps at FF, worst transition 123.5 ps, fanout 24 of 24, clock pin
+slew 55.5 ps at TT, static drop 2.41%, power 59.3 mW, DRC on its sample
+windows, LVS and routing clean. The own checks on f14 pass except
+``check-clock-tree`` at SS (``clk`` insertion 374.3 ps and skew 93.7 ps
+against 350 and 80 ps), which ``signoff`` does not measure.
