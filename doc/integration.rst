@@ -181,8 +181,8 @@ open items are kept in the README and in ``signoff/pending``.
 
 The views of both databases are handed over, under ``build/pme/views/`` for
 the base and ``build/pme_eco/views/`` for the ECO. They are listed below.
-``make views`` writes them. It has run only on a placed database, so no
-view of a routed database has been written yet.
+``make views`` writes them: the base's from the fix run f14 and the
+tapeout's from the ECO run e05, on commit 3cdcc6e's flow.
 
 ===========  ==========  =====================  ===========================================================
 View         Format      One per                Notes

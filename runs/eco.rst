@@ -248,3 +248,107 @@ wires. The fallback to a whole route in ``flow/incremental.tcl`` keeps the
 stage from stalling, and the sign-off run then shows such misses. e04's
 database was not signed off, since its base is not the one that the flow
 now builds.
+
+7. Run e05 on the signed-off base
+=================================
+
+e05 ran ``make eco`` of commit 3cdcc6e on the base database of the fix run
+f14 (sign-off run so09), reading its extraction and routing only the
+changed nets while 71,836 nets kept their wires. The repair inserted 27
+hold buffers and 10 repeaters, resized no clock cell, and changed 37 of
+69,859 cells (0.05%); its route ended clean after 26 minutes.
+
+.. code-block:: text
+
+   eco base     ff  setup wns    192.4  tns        0.0  hold wns     -4.3  tns       -4.3
+   eco base     slew over limit    51  worst  123.5 ps  capacitance 0  fanout 0
+   eco repair   ss  setup wns     16.0  tns        0.0  hold wns     16.9  tns        0.0
+   eco repair   ff  setup wns    193.1  tns        0.0  hold wns      6.1  tns        0.0
+   eco repair   slew over limit    42  worst  123.5 ps  capacitance 0  fanout 0
+   eco          changed before legalisation 37 of 69859 cells, 0.05%
+   eco          changed 37 cells; 73 nets rerouted, 36 wires removed
+   eco          71836 nets keep their wires
+   eco          drc 0  wire length 807041 um  vias 825513
+   eco          step route              26.0 min  peak  20.2 GB
+   eco    func  ss  setup wns     19.6  tns        0.0  hold wns     16.9  tns        0.0
+   eco    func  ss  slew over limit    44  worst  123.6 ps  capacitance 0  fanout 0
+   eco    func  ff  setup wns    189.1  tns        0.0  hold wns      6.1  tns        0.0
+   eco    func  ff  slew over limit     9  worst  106.3 ps  capacitance 0  fanout 0
+
+The disturbance check (``make check-eco-disturbance``):
+
+.. code-block:: text
+
+   FIGURE eco_cells_added 37
+   FIGURE eco_cells_resized 0
+   FIGURE eco_cells_moved 0
+   FIGURE eco_disturbance_pct 0.05
+   FIGURE eco_hold_buffers_loop 1
+   FIGURE eco_hold_buffers_crossbar 10
+   FIGURE eco_hold_buffers_other 16
+   note: loop        1 endpoints, worst setup slack 970.3 ps before, 935.7 ps after
+   note: crossbar   10 endpoints, worst setup slack 885.6 ps before, 856.0 ps after
+   note: other      19 endpoints, worst setup slack 231.5 ps before, 231.5 ps after
+   PASS check-eco-disturbance
+
+Hold closes at the tapeout's 10 ps uncertainty in both modes (+6.1 ps at
+FF by the stage's own timing), and setup holds at SS (+19.6 ps). The
+transition limit of 100 ps is not met: 44 pins stay over it at SS (worst
+123.6 ps, the D pin of ``byte_equal_q[8]`` in lane 0's compare unit) and 9
+at FF. The design repair found 26 and then 17 violations by its own count
+and buffered them, while the report in the same session counted 42; the
+pins left are the same ones that the base's third fix pass left over its
+own 100 ps repair target (51 in f14). Why the repair does not see them was
+not found in the time available.
+
+==============================  ==========  ==========  ==========
+Figure                          Base (f14)  ECO (e05)   Limit
+==============================  ==========  ==========  ==========
+Setup WNS, SS, ``func``         +19.4 ps    +19.6 ps    0
+Hold WNS, FF, 10 ps             -4.3 ps     +6.1 ps     0
+Hold WNS, SS, 10 ps             +16.9 ps    +16.9 ps    0
+Pins over 100 ps, SS            51          44          0
+Worst transition, SS            123.5 ps    123.6 ps    100 ps
+Cells                           69,859      69,896
+Added / resized / moved         --          37 / 0 / 0  3% (2,095)
+==============================  ==========  ==========  ==========
+
+The figures are the ECO's own timing (``eco/timing.tcl``, one corner and
+mode a session, at the tapeout limits) on both databases. The sign-off
+run of ``signoff/pme_eco.toml`` on e05 is in section 8.
+
+8. Sign-off run soe01 on e05
+============================
+
+soe01 ran ``make signoff-eco`` of commit 3cdcc6e on e05: the whole
+``signoff/pme_eco.toml`` and the disturbance check.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 292 s
+           fail slew/func/SS: 44 pins over; worst g_lane[0].u_lane.u_compare.byte_equal_q[8]_reg/D 0.1236 ns
+                (at most 0.1), _75936_/Y 0.1196 ns (at most 0.1)
+           fail slew/func/TT: 13 pins over; worst _54103_/A 0.1076 ns (at most 0.1), _54054_/C1 0.1069 ns (at most 0.1)
+           fail slew/func/FF: 9 pins over; worst _54103_/A 0.1063 ns (at most 0.1), _54054_/C1 0.1055 ns (at most 0.1)
+   PASS  slack        36 of 36 items passed, 303 s
+   PASS  frozen       10 of 10 items passed, 393 s
+   PASS  mutants      2 of 2 items passed, 459 s
+   PASS  lvs          7 of 7 items passed, 589 s
+   PASS  equiv        6 of 6 items passed, 776 s
+   PASS  routing      6 of 6 items passed, 803 s
+   PASS  ir           2 of 2 items passed, 908 s
+   PASS  drc          3 of 3 items passed, 1085 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for pme_eco: run once with --record, and commit it
+   SIGNOFF FAIL pme_eco (not signed off): 28 passed; failed: electrical, record;
+   not applicable: antenna, rebuilt, levels, faults
+   PASS check-eco-disturbance
+
+The tapeout database meets hold at the tapeout's 10 ps uncertainty at
+every corner and mode (+6.1 ps at FF), setup at SS (+14.4 ps), and the
+``frozen`` check against the base (ports, pins, pin order, outline, logic,
+clock tree, and the M8 and M9 grid); the ECO netlist is equivalent to the
+frozen RTL's synthesized netlist, and routing, DRC, LVS and IR pass. It
+misses the tapeout's 100 ps transition limit on 44 pins at SS. The
+``record`` error asks for a first ``--record`` run of this configuration,
+which followed as soe02.

@@ -30,10 +30,12 @@ insertion delay and skew at SS (374.3 ps and 93.7 ps against 350 and
 80 ps), which `signoff` does not measure.
 
 The **design as a whole is not signed off**, and release 1.0 has not been
-made. The tapeout ECO was run on the signed-off base only after these
-figures were written, and its sign-off run and the views of both databases
-were not complete, so the tapeout database is not signed off
-(`runs/eco.rst`).
+made. The tapeout ECO (run e05 on f14) closes hold at the tapeout's 10 ps
+uncertainty with 37 added cells (0.05% of the base), keeps setup at SS,
+and passes the `frozen` check, but 44 pins stay over the tapeout's 100 ps
+transition limit at SS (worst 123.6 ps): its sign-off run soe01 fails
+`electrical` (`runs/eco.rst`, sections 7 and 8). The hand-off views of
+both databases are built (`make views`). No `--release` run was made.
 
 The M6 short that stalled the second fix pass (f08 to f11) was never
 cleared by redrawing the shorted nets, with their old guides or with new
@@ -96,9 +98,15 @@ Open:
   `ctrl_clk` passes at both corners (325.5 and 232.2 ps). The latest pin
   is a flop behind the new far-load buffers of lane 0 (f14); on f13 it
   was a reset synchroniser (371.4 ps).
-- **Tapeout ECO, views and release 1.0**: see `runs/eco.rst`. A route of
-  every net (trial e04 on f07) was clean but moved 694 pins over the
-  tapeout's 100 ps limit, so the ECO keeps the base's wires.
+- **Tapeout transition**: 44 pins over 100 ps at SS, 13 at TT and 9 at
+  FF on the ECO database (worst 123.6 ps, soe01). The design repair of
+  the ECO, like the base's third fix pass against its own 100 ps target,
+  counts fewer misses than the report of the same session and leaves
+  these; the cause was not found. A route of every net (trial e04 on
+  f07) was clean but moved 694 pins over 100 ps, so the ECO keeps the
+  base's wires.
+- **Release 1.0**: not made; it needs both configurations to pass in one
+  `make signoff` from a clean checkout.
 - The whole `make signoff` has not been run from a clean checkout: the
   flow to the GDS now takes about five hours on eight threads. Stage
   stamps were brought up to date by hand after edits that leave the
@@ -175,6 +183,22 @@ final database of commit db2db03) are listed below.
 | `check-xprop` | `scripts/xprop.sh` | no unknown output after reset, tables unchanged across core resets, idle lane clocks stopped | pass |
 | `scan-sim` | `scripts/scan_sim.sh` | 11,316 flops and 341 lock-up latches on eight chains, no mismatch with the resets released or held low | pass |
 | `check-power-sources` | `scripts/bump_sources.tcl` | 24 VDD and 28 VSS bumps, 210 and 245 feed points, file equal to the grid's | pass |
+
+## Hand-off views
+
+`make views` writes the views of both databases into `build/pme/views/`
+(base, from `build/pme/final.odb` of f14) and `build/pme_eco/views/`
+(tapeout, from `build/pme_eco/final.odb` of e05); they are built files and
+are not committed. Both sets were written on commit 3cdcc6e's flow.
+
+| View | File | Written from |
+|---|---|---|
+| Layout | `pme.gds` | the stage's GDS; the fakeram macros are referenced by name |
+| Abstract | `pme.lef` | `write_abstract_lef` on the routed database, with the VDD and VSS pins |
+| Netlist | `pme.v` | the final netlist with the scan chains |
+| Parasitics | `pme_ss.spef`, `pme_ff.spef` | the final extraction; the kit has one RC rule set, so both corners carry the same file |
+| Timing | `pme_ss.lib`, `pme_ff.lib` | `write_timing_model`, one corner a session, from the `func` constraints without `set_driving_cell` (and, for the ECO, `eco/tapeout.sdc` over them); the FF model's `rec_tvalid` clock-to-output starts at 435 ps against 725 ps at SS |
+| Constraints | `pme_func.sdc`, `pme_shift.sdc` | `write_sdc` of each mode's constraints as signed off |
 
 ## Repository
 
