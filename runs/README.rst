@@ -73,6 +73,7 @@ so08   a2309d7  sign-off     4, on f14       +16.8   0       +0.7    --        p
 so09   67065b2  sign-off     4, on f14       +16.8   0       +0.7    --        pass   69,859      signoff.rst
 e05    3cdcc6e  ECO          4, on f14       +19.6   0       +6.1    0         0      69,896      eco.rst
 soe01  3cdcc6e  ECO sign-off 4, on e05       --      --      --      --        --     69,896      eco.rst
+soe02  19758ed  ECO sign-off 4, on e05       --      --      --      --        pass   69,896      eco.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -105,7 +106,8 @@ stopped with one short left in their detailed route ("stuck"), f10 and
 f11 in their retries (route.rst, section 8), and e02 and e03 were stopped
 with them. f12 and e04 routed every net again; their DRC column is the
 router's count, and the hold of e04 and e05 is at the tapeout's 10 ps
-uncertainty. soe01 is the sign-off run of ``signoff/pme_eco.toml`` on
-e05 (eco.rst, section 8). sc07 flushed all eight chains of r02 with
+uncertainty. soe01 and soe02 are sign-off runs of
+``signoff/pme_eco.toml`` on e05 (eco.rst, section 8), whose DRC column is
+the kit deck's verdict. sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

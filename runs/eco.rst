@@ -352,3 +352,8 @@ frozen RTL's synthesized netlist, and routing, DRC, LVS and IR pass. It
 misses the tapeout's 100 ps transition limit on 44 pins at SS. The
 ``record`` error asks for a first ``--record`` run of this configuration,
 which followed as soe02.
+
+soe02 repeated the run with ``--record`` (commit 19758ed), which wrote the
+configuration's 27 figures to ``runs/signoff.csv`` beside the base's:
+``SIGNOFF FAIL pme_eco (not signed off): 28 passed; failed: electrical``,
+with the same 44 pins over 100 ps at SS.

@@ -34,7 +34,8 @@ made. The tapeout ECO (run e05 on f14) closes hold at the tapeout's 10 ps
 uncertainty with 37 added cells (0.05% of the base), keeps setup at SS,
 and passes the `frozen` check, but 44 pins stay over the tapeout's 100 ps
 transition limit at SS (worst 123.6 ps): its sign-off run soe01 fails
-`electrical` (`runs/eco.rst`, sections 7 and 8). The hand-off views of
+`electrical`, as does soe02, which recorded its figures in
+`runs/signoff.csv` (`runs/eco.rst`, sections 7 and 8). The hand-off views of
 both databases are built (`make views`). No `--release` run was made.
 
 The M6 short that stalled the second fix pass (f08 to f11) was never
@@ -56,7 +57,8 @@ tree c07 (commit d913212), the route r03 (route stage of commit 9685ff1),
 the post-route run r05 (commit a58b292), the fix runs f07 (commit ce6ab7a),
 f12 (commit 43c368f) and f14 (commit db2db03), the sign-off run so09 on
 f14 and the own checks on f14. The testbench, coverage and mutant figures
-come from so09.
+come from so09. The tapeout figures come from the ECO run e05 and its
+sign-off run soe01 (commit 3cdcc6e) and soe02 (commit 19758ed).
 
 Closed:
 - Specification, interface specification, design review (R1 to R29) and
@@ -88,8 +90,8 @@ Closed:
   passes on commit e6a47fd, with the new table, idle-gate and lock-up latch
   cases).
 - CI (`.ci/run`, the test command `make ci`) passes from a fresh clone with
-  an empty HOME in about 7 minutes on commit 0e20d23; the later commits
-  change only stages after global placement, which CI does not run.
+  an empty HOME in about 10 minutes on commit 19758ed, run beside a
+  sign-off run.
 
 Open:
 - **Clock insertion and skew**: `clk` 374.3 ps and 93.7 ps of skew at SS
