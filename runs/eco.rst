@@ -357,3 +357,21 @@ soe02 repeated the run with ``--record`` (commit 19758ed), which wrote the
 configuration's 27 figures to ``runs/signoff.csv`` beside the base's:
 ``SIGNOFF FAIL pme_eco (not signed off): 28 passed; failed: electrical``,
 with the same 44 pins over 100 ps at SS.
+
+Why the design repair leaves them
+---------------------------------
+
+A scratch session on e05's database with its extraction read over the
+placement estimate (the ECO's own order) counted 44 pins over 100 ps at
+SS. ``repair_design -verbose`` then reported 19 nets repaired with 2
+buffers, and the count afterwards was 42. The worst driver pin,
+``_75936_/Y`` at 119.6 ps, is an AND5x2 at (129, 128) whose one load, the
+D pin of ``byte_equal_q[8]`` in lane 0's compare unit, lies 28 um away;
+the extraction gives the net 13.3 fF of wire, about 0.47 fF/um. The
+repair did not resize or buffer that net. This points to the repair
+judging such nets by its placement estimate of the wire rather than by
+the extraction, which would explain why it sees fewer misses than the
+report; this reading was not confirmed in the tool's source. A repair of
+the remaining pins by explicit buffering or sizing from the extracted
+slews, as ``buffer_far_clock_loads`` does for clock nets, was not
+written in the time available.

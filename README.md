@@ -104,7 +104,9 @@ Open:
   FF on the ECO database (worst 123.6 ps, soe01). The design repair of
   the ECO, like the base's third fix pass against its own 100 ps target,
   counts fewer misses than the report of the same session and leaves
-  these; the cause was not found. A route of every net (trial e04 on
+  these. The worst, a 28 um net with 13.3 fF of extracted wire, was left
+  unchanged, which points to the repair judging wires by its placement
+  estimate (`runs/eco.rst`, section 8); not confirmed. A route of every net (trial e04 on
   f07) was clean but moved 694 pins over 100 ps, so the ECO keeps the
   base's wires.
 - **Release 1.0**: not made; it needs both configurations to pass in one
