@@ -37,24 +37,33 @@ define eco_timing
 endef
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/before.txt $(ECO_DIR)/reports/after.txt
-	@cat $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/reports/before.txt $(ECO_DIR)/reports/after.txt
+	@cat $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/reports/eco2.txt $(ECO_DIR)/reports/before.txt \
+	    $(ECO_DIR)/reports/after.txt
 
 # ----------------------------------------------------------------------------
 # Repair and route
 # ----------------------------------------------------------------------------
 
 $(ECO_DIR)/eco.stamp: $(ECO_BASE) FORCE
-	@$(STAMP) $@ $< $(wildcard $(basename $(ECO_BASE))*.spef) eco/eco.tcl eco/tapeout.sdc scripts/check_common.tcl flow/incremental.tcl \
+	@$(STAMP) $@ $< $(wildcard $(basename $(ECO_BASE))*.spef) eco/eco.tcl eco/slew_repair.tcl eco/tapeout.sdc scripts/check_common.tcl flow/incremental.tcl \
 	    flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(ECO_DIR)/route.odb: $(ECO_DIR)/eco.stamp
 	$(call eco_openroad,eco,,eco/eco.tcl)
+
+# The second pass judges the first on its own extraction and mends the nets
+# that still break the transition limit (eco/slew_repair.tcl).
+$(ECO_DIR)/pass1.odb: $(ECO_DIR)/route.odb eco/finish.tcl
+	$(call eco_openroad,finish_pass1,FINISH_IN=route FINISH_OUT=pass1,eco/finish.tcl)
+
+$(ECO_DIR)/route2.odb: $(ECO_DIR)/pass1.odb eco/eco.tcl eco/slew_repair.tcl
+	$(call eco_openroad,eco2,ECO_PASS=2,eco/eco.tcl)
 
 # ----------------------------------------------------------------------------
 # Fill, extraction and GDS
 # ----------------------------------------------------------------------------
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/route.odb eco/finish.tcl
-	$(call eco_openroad,finish,,eco/finish.tcl)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/route2.odb eco/finish.tcl
+	$(call eco_openroad,finish,FINISH_IN=route2 FINISH_OUT=final,eco/finish.tcl)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 	$(KLAYOUT) -rd views=$(ECO_DIR)/final.views -rd in_def=$(ECO_DIR)/final.def -rd out_gds=$@ -rd top=pme \

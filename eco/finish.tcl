@@ -6,7 +6,12 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/reports.tcl
 
-read_db $build_dir/route.odb
+# The first pass's route is finished as pass1, to be judged by the second
+# pass on its own extraction, and the second pass's as final.
+set finish_in  [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "route"}]
+set finish_out [expr {[info exists ::env(FINISH_OUT)] ? $::env(FINISH_OUT) : "final"}]
+
+read_db $build_dir/$finish_in.odb
 source flow/parasitics.tcl
 
 set block [ord::get_db_block]
@@ -51,7 +56,7 @@ puts "eco finish: $renamed nets renamed apart from their drivers"
 if {![design_is_routed -verbose]} {
     error "eco finish: nets left unrouted"
 }
-set antennas [check_antennas -report_file $report_dir/final_antennas.txt]
+set antennas [check_antennas -report_file $report_dir/${finish_out}_antennas.txt]
 if {$antennas > 0} {
     error "eco finish: $antennas antenna violations"
 }
@@ -63,8 +68,8 @@ check_power_grid -net VSS
 # ----------------------------------------------------------------------------
 
 # Written before extraction, which drops the router's patches
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
+write_db  $build_dir/$finish_out.odb
+write_def $build_dir/$finish_out.def
 
 # Taps, fill and decaps have no function, so the netlist leaves them out.
 set physical_only {}
@@ -75,10 +80,10 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical_only $build_dir/final.v
+write_verilog -remove_cells $physical_only $build_dir/$finish_out.v
 
 # LEFs and cell layouts for the GDS stream
-set handle [open $build_dir/final.views w]
+set handle [open $build_dir/$finish_out.views w]
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
     puts $handle "lef $lef"
 }
@@ -95,6 +100,6 @@ close $handle
 # this one SPEF, each in a session of its own.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/$finish_out.spef
 
-write_report $report_dir/final.txt [report_cells final $block]
+write_report $report_dir/$finish_out.txt [report_cells $finish_out $block]
