@@ -173,14 +173,15 @@ own-checks:
 	exit $$status
 
 # Every stage from the RTL to the GDS, the whole sign-off run and the own
-# checks of the base, then the tapeout ECO with its own sign-off run and
-# disturbance check, and the hand-off views of both. Every part runs even when
+# checks of the base, then the tapeout ECO with its own sign-off run,
+# disturbance check and own checks, and the hand-off views of both. Every part runs even when
 # an earlier one fails, and any failure fails the target.
 signoff: $(BUILD_DIR)/final.gds runs/layout.png
 	@status=0; \
 	signoff run signoff/pme.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 

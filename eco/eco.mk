@@ -14,7 +14,7 @@ ECO_LOGS  := $(ECO_DIR)/logs
 ECO_CASES := $(CHECK_DIR)/cases
 ECO_MODES := func shift
 
-.PHONY: eco eco-timing signoff-eco check-eco-disturbance check-eco-scripts-fail
+.PHONY: eco eco-timing signoff-eco check-eco-disturbance check-eco-scripts-fail own-checks-eco
 
 # One OpenROAD session of the ECO, reading the base and writing the ECO's folder
 define eco_openroad
@@ -37,7 +37,8 @@ define eco_timing
 endef
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/before.txt $(ECO_DIR)/reports/after.txt
-	@cat $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/reports/eco2.txt $(ECO_DIR)/reports/before.txt \
+	@cat $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/reports/eco2.txt $(ECO_DIR)/reports/eco3.txt \
+	    $(ECO_DIR)/reports/before.txt \
 	    $(ECO_DIR)/reports/after.txt
 
 # ----------------------------------------------------------------------------
@@ -50,20 +51,28 @@ $(ECO_DIR)/eco.stamp: $(ECO_BASE) FORCE
 $(ECO_DIR)/route.odb: $(ECO_DIR)/eco.stamp
 	$(call eco_openroad,eco,,eco/eco.tcl)
 
-# The second pass judges the first on its own extraction and mends the nets
-# that still break the transition limit (eco/slew_repair.tcl).
+# Each later pass judges the one before on its own extraction and mends the
+# nets that still break the transition limit (eco/slew_repair.tcl). In e07
+# the second pass left one pin at 105.8 ps, on a net that the router had
+# redrawn beside the second pass's changes.
 $(ECO_DIR)/pass1.odb: $(ECO_DIR)/route.odb eco/finish.tcl
 	$(call eco_openroad,finish_pass1,FINISH_IN=route FINISH_OUT=pass1,eco/finish.tcl)
 
 $(ECO_DIR)/route2.odb: $(ECO_DIR)/pass1.odb eco/eco.tcl eco/slew_repair.tcl
 	$(call eco_openroad,eco2,ECO_PASS=2,eco/eco.tcl)
 
+$(ECO_DIR)/pass2.odb: $(ECO_DIR)/route2.odb eco/finish.tcl
+	$(call eco_openroad,finish_pass2,FINISH_IN=route2 FINISH_OUT=pass2,eco/finish.tcl)
+
+$(ECO_DIR)/route3.odb: $(ECO_DIR)/pass2.odb eco/eco.tcl eco/slew_repair.tcl
+	$(call eco_openroad,eco3,ECO_PASS=3,eco/eco.tcl)
+
 # ----------------------------------------------------------------------------
 # Fill, extraction and GDS
 # ----------------------------------------------------------------------------
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/route2.odb eco/finish.tcl
-	$(call eco_openroad,finish,FINISH_IN=route2 FINISH_OUT=final,eco/finish.tcl)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/route3.odb eco/finish.tcl
+	$(call eco_openroad,finish,FINISH_IN=route3 FINISH_OUT=final,eco/finish.tcl)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 	$(KLAYOUT) -rd views=$(ECO_DIR)/final.views -rd in_def=$(ECO_DIR)/final.def -rd out_gds=$@ -rd top=pme \
@@ -97,6 +106,17 @@ signoff-eco: $(ECO_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
+
+# The own checks that judge a database, run on the tapeout database with
+# their logs in a folder of their own. Each runs when an earlier one fails.
+ECO_OWN_CHECKS := check-utilization check-vt check-hold-buffers check-clock-tree scan-sim
+own-checks-eco: $(ECO_DIR)/final.odb
+	@status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) CHECK_DIR=$(CHECK_DIR)/eco $$check \
+	        || { echo "own check $$check failed on the tapeout database"; status=1; }; \
+	done; \
+	exit $$status
 
 check-eco-disturbance:
 	@mkdir -p $(CHECK_DIR)

@@ -3,9 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Pass 1 reads the routed base and its extraction and makes the whole repair.
-# Pass 2 (ECO_PASS=2) reads pass 1's finished database and its own
-# extraction, and mends what still breaks the transition limit there, since
-# an edited net can be judged only on its new wires (eco/slew_repair.tcl).
+# Each later pass (ECO_PASS=2, 3) reads the previous pass's finished database
+# and its own extraction, and mends what still breaks the transition limit
+# there, since an edited net can be judged only on its new wires, and the
+# router redraws some neighbours of the nets it reroutes
+# (eco/slew_repair.tcl).
 
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -24,7 +26,7 @@ if {$eco_pass == 1} {
     set label    eco
     set output   route
 } else {
-    set input_db $build_dir/pass1.odb
+    set input_db $build_dir/pass[expr {$eco_pass - 1}].odb
     set label    eco$eco_pass
     set output   route$eco_pass
 }
