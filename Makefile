@@ -32,10 +32,13 @@ COMMON_TCL    := flow/settings.tcl flow/libraries.tcl flow/parasitics.tcl flow/r
 SYNTH_SETTINGS = $(shell sed -n '1,/^\# Floorplan/p' flow/settings.tcl | sha256sum | cut -c1-16)
 TOOLS         =  TOOLS="$(shell yosys -V) $(shell openroad -version 2>/dev/null | head -1)"
 
-# One OpenROAD session: its log goes to the stage's file, and a failure shows the log's errors.
+# One OpenROAD session: its log goes to the stage's file, and a failure shows
+# the log's errors. A session that the router ended on a pin without an
+# access point runs again (flow/retry_access.sh).
 define openroad
 	@mkdir -p $(LOGS)
-	$(2) $(OPENROAD) -log $(LOGS)/$(1).log $(3) > /dev/null || { grep -E 'ERROR|Error|FAIL' $(LOGS)/$(1).log | tail -20; exit 1; }
+	$(2) flow/retry_access.sh $(LOGS)/$(1).log $(OPENROAD) -log $(LOGS)/$(1).log $(3) > /dev/null \
+	    || { grep -E 'ERROR|Error|FAIL' $(LOGS)/$(1).log | tail -20; exit 1; }
 endef
 
 .PHONY: all synth floorplan pdn gplace place cts ci-flow ci-checks check-floorplan clean-flow FORCE

@@ -19,7 +19,8 @@ ECO_MODES := func shift
 # One OpenROAD session of the ECO, reading the base and writing the ECO's folder
 define eco_openroad
 	@mkdir -p $(ECO_LOGS)
-	BUILD_DIR=$(ECO_DIR) BASE_DB=$(ECO_BASE) $(2) $(OPENROAD) -log $(ECO_LOGS)/$(1).log $(3) > /dev/null \
+	BUILD_DIR=$(ECO_DIR) BASE_DB=$(ECO_BASE) $(2) flow/retry_access.sh $(ECO_LOGS)/$(1).log \
+	    $(OPENROAD) -log $(ECO_LOGS)/$(1).log $(3) > /dev/null \
 	    || { grep -E 'ERROR|Error|FAIL' $(ECO_LOGS)/$(1).log | tail -20; exit 1; }
 endef
 
@@ -113,7 +114,8 @@ ECO_OWN_CHECKS := check-utilization check-vt check-hold-buffers check-clock-tree
 own-checks-eco: $(ECO_DIR)/final.odb
 	@status=0; \
 	for check in $(ECO_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) CHECK_DIR=$(CHECK_DIR)/eco $$check \
+	    $(MAKE) --no-print-directory CHECK_DATABASE=$(ECO_DIR)/final.odb CLOCK_DATABASE=$(ECO_DIR)/final.odb \
+	        SCAN_DATABASE=$(ECO_DIR)/final.odb CHECK_DIR=$(CHECK_DIR)/eco $$check \
 	        || { echo "own check $$check failed on the tapeout database"; status=1; }; \
 	done; \
 	exit $$status
@@ -134,3 +136,9 @@ check-eco-scripts-fail: $(ECO_CASES)/eco_changed.odb
 	    CHECK_SDC=tests/cases/checks/eco_case.sdc $(CHECK_OPENROAD) scripts/eco_disturbance.tcl \
 	    || { echo "FAIL check-eco-scripts-fail"; exit 1; }
 	@echo "PASS check-eco-scripts-fail"
+
+# The routed picture of the tapeout database
+runs/layout_eco.png: $(ECO_DIR)/final.odb flow/layout_image.tcl
+	@mkdir -p $(ECO_LOGS)
+	BUILD_DIR=$(ECO_DIR) IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(ECO_LOGS)/layout_image.log \
+	    flow/layout_image.tcl > /dev/null || { grep -E 'ERROR|Error' $(ECO_LOGS)/layout_image.log | tail -20; exit 1; }

@@ -186,6 +186,29 @@ proc route_changes {label start_state start_pins drc_report} {
             }
         }
     }
+    # A stage that the router ended on a pin without an access point
+    # (DRT-1231) runs again with those pins in ACCESS_PINS, and their nets
+    # are rerouted from the start (flow/retry_access.sh). In the flow of a
+    # clean checkout (cl01) the router ended the post-route stage's process
+    # there, so the retry below never ran.
+    if {[info exists ::env(ACCESS_PINS)]} {
+        foreach word $::env(ACCESS_PINS) {
+            set word [string map {\\ ""} $word]
+            if {![regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+                error "$label: ACCESS_PINS names '$word', which is no instance pin"
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+                error "$label: ACCESS_PINS names '$word', which this database does not hold"
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+                lappend figures [format "%-12s net %s of pin %s rerouted for its access point" $label \
+                    [$net getName] $word]
+            }
+        }
+    }
     set destroyed 0
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
