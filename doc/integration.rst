@@ -57,6 +57,11 @@ Clock           Corner  Insertion      Earliest      Skew
 ``ctrl_clk``    FF      232.2 ps       201.3 ps      30.9 ps
 ==============  ======  =============  ============  ==========
 
+The tapeout database (ECO run e08, ``make own-checks-eco`` on commit
+a30c28c) reads 373.0 ps and 92.6 ps of skew on ``clk`` at SS, 257.8 ps
+and 65.5 ps at FF, and 325.3 ps and 232.1 ps on ``ctrl_clk``; the ECO
+resized no clock cell.
+
 ``ctrl_phase`` comes from the chip's clock generator, synchronous to ``clk``.
 It is high in the ``clk`` cycle that starts at each rising edge of the
 fabric's 450 MHz clock, so ``ctrl_clk`` rises with the fabric's clock, as
@@ -166,15 +171,35 @@ late change (hold uncertainty 10 ps, transition 100 ps, at most 3% of the
 instances changed) and is the one taped out. Both have the same pins and
 outline.
 
-The base database (fix run f14) is signed off at the base limits: the
-whole sign-off run so09 gives SIGNOFF PASS, with setup met by 16.8 ps at
-SS, hold by 0.7 ps at FF, the worst transition 123.5 ps, the clock pins at
+The base database (fix run f14) passes the base limits: the whole
+sign-off run so09 gives SIGNOFF PASS, with setup met by 16.8 ps at SS,
+hold by 0.7 ps at FF, the worst transition 123.5 ps, the clock pins at
 55.5 ps at TT, a static drop of 2.41% and 59.3 mW on the random-payload
-workload. Its ``clk`` insertion delay and skew at SS (374.3 ps and
-93.7 ps) exceed the 350 ps and 80 ps of the requirements, which the
-neighbor engines must allow for (section 2). The tapeout database is not
-signed off; the ECO's figures before and after are in its run record. The
-open items are kept in the README and in ``signoff/pending``.
+workload. The tapeout database (ECO run e08 on f14) passes the tapeout
+limits: the whole sign-off run soe03 gives SIGNOFF PASS, with hold met by
+6.1 ps at FF at 10 ps of uncertainty, setup by 15.8 ps at SS, no pin over
+100 ps (worst 95.0 ps), the clock pins at 55.7 ps at TT and drops of
+2.38% and 2.41%. Both miss the ``clk`` insertion delay and skew at SS
+(374.3 and 93.7 ps, 373.0 and 92.6 ps) against the 350 ps and 80 ps of
+the requirements, which the neighbor engines must allow for (section 2).
+Neither has been rebuilt from a clean checkout, so release 1.0 has not
+been made. The open items are kept in the README.
+
+===================================  ==========  ==========  ==========
+Figure, at the tapeout limits        Base (f14)  ECO (e08)   Limit
+===================================  ==========  ==========  ==========
+Setup WNS, SS, ``func``              +19.4 ps    +19.7 ps    0
+Hold WNS, FF, 10 ps                  -4.3 ps     +6.1 ps     0
+Hold WNS, SS, 10 ps                  +16.9 ps    +16.6 ps    0
+Pins over 100 ps, SS                 51          0           0
+Worst transition, SS                 123.5 ps    95.0 ps     100 ps
+Cells                                69,859      70,071
+Cells added / resized / moved        --          212/40/14   3% (2,095)
+===================================  ==========  ==========  ==========
+
+The figures of this table are the ECO's own timing (``eco/timing.tcl``) of
+both databases at the tapeout limits; the sign-off figures are in the
+README.
 
 10. Hand-off views
 ==================
@@ -182,7 +207,7 @@ open items are kept in the README and in ``signoff/pending``.
 The views of both databases are handed over, under ``build/pme/views/`` for
 the base and ``build/pme_eco/views/`` for the ECO. They are listed below.
 ``make views`` writes them: the base's from the fix run f14 and the
-tapeout's from the ECO run e05, on commit 3cdcc6e's flow.
+tapeout's from the ECO run e08.
 
 ===========  ==========  =====================  ===========================================================
 View         Format      One per                Notes

@@ -74,6 +74,13 @@ so09   67065b2  sign-off     4, on f14       +16.8   0       +0.7    --        p
 e05    3cdcc6e  ECO          4, on f14       +19.6   0       +6.1    0         0      69,896      eco.rst
 soe01  3cdcc6e  ECO sign-off 4, on e05       --      --      --      --        --     69,896      eco.rst
 soe02  19758ed  ECO sign-off 4, on e05       --      --      --      --        pass   69,896      eco.rst
+e06    --       ECO          4, slew repair  +19.7   0       +5.9    0         0      69,975      eco.rst
+e07    0078702  ECO          4, two passes   +19.7   0       +6.1    0         0      70,070      eco.rst
+cl01   d34b759  clean flow   4, to post-rt   --      --      --      0         0      68,011      route.rst
+e08    a30c28c  ECO          4, third pass   +19.7   0       +6.1    0         0      70,071      eco.rst
+soe03  a30c28c  ECO sign-off 4, on e08       --      --      --      --        pass   70,071      eco.rst
+rel01  3fef299  release      4, on f14       +16.8   0       +0.7    --        pass   69,859      signoff.rst
+rel02  3fef299  release      4, on e08       +15.8   0       +6.1    --        pass   70,071      signoff.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -108,6 +115,14 @@ with them. f12 and e04 routed every net again; their DRC column is the
 router's count, and the hold of e04 and e05 is at the tapeout's 10 ps
 uncertainty. soe01 and soe02 are sign-off runs of
 ``signoff/pme_eco.toml`` on e05 (eco.rst, section 8), whose DRC column is
-the kit deck's verdict. sc07 flushed all eight chains of r02 with
+the kit deck's verdict. e06 ran a first version of the transition repair
+that was not committed, e07 the committed one with two passes, and e08
+the third pass on e07's second (eco.rst, sections 9 and 10); their hold
+is at the tapeout's 10 ps uncertainty and their figures are the ECO's own
+timing of the finished database. cl01 is the flow of a clean checkout
+from synthesis, stopped in the post-route stage's detailed route
+(route.rst, section 9). soe03 is the sign-off run of e08 (eco.rst,
+section 11). rel01 and rel02 are the ``--release`` runs of both
+configurations on f14 and e08 (signoff.rst, section 12). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

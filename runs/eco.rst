@@ -26,46 +26,49 @@ clock tree, and the grid layers V7 to M9).
 2. Flow
 =======
 
-``make eco`` runs three steps on the routed base and its extraction. The
+``make eco`` runs three passes on the routed base and its extraction. The
 base database is ``build/pme/final.odb`` unless ``ECO_BASE`` names another
 routed database with its SPEF beside it.
 
 ``eco/eco.tcl`` removes the fill and keeps the place and size of every cell
 and the pins of every net. The base SPEF is read at SS and FF over a
 placement estimate, so that only nets that the repair changes are
-estimated. It then repairs in this order:
+estimated. The first pass repairs in this order:
 
 - design rules to 100 ps (``repair_design``)
 - clock cells whose net is still over the limit, each swapped in place for
   the next stronger cell of its kind and flavour, for up to three passes
-- hold at a margin of 12 ps over the 10 ps uncertainty, first in ``func`` and
-  then with the ``shift`` constraints read over them, with the test enable
-  freed so that the clock passes the gates and the scan enable held, so
-  that shift-mode buffers land on the chains
+- hold at a margin of 6 ps over the 10 ps uncertainty, first in ``func``
+  and then with the ``shift`` constraints read over them, with the test
+  enable freed so that the clock passes the gates and the scan enable held,
+  so that shift-mode buffers land on the chains
 - design rules and hold once more, since each can undo some of the other
+- transition from the extracted slews (``eco/slew_repair.tcl``, section 9):
+  every signal net over 95 ps gets a stronger driver when its loads lie
+  within 15 um, or else one buffer halfway to its loads, off the macros
+- setup in ``func``, by resizing and buffering without pin swaps, gate
+  clones or buffer removal, at a margin of 12 ps
 
-Hold repair keeps 20 ps of setup margin and is capped at 1.3% of the
-instances a pass. A setup repair in ``func`` comes last, by resizing and
-buffering without pin swaps or gate clones. The step stops before legalisation when more than 3% of the base's
-cells have been added, resized or removed. Every unchanged cell is then
-locked for ``detailed_placement``, so that only new and resized cells move.
-Each net whose pins changed, or one of whose cells was added, resized or
-moved, loses its detailed wiring and gets a new incremental global route.
-Every other net then loses its wiring too but keeps its global route, and
-the detailed router draws the whole design again along those guides,
-because the router crashed on every database that mixed wired and unwired
-nets (route.rst, sections 4 and 6). The detailed route is repeated on the
-nets that the router names when it stops with DRT-1231. The hold repair
-keeps 12 ps of margin and the last setup repair 20 ps, above the 12 to
-23 ps that a new detailed route moved repaired paths in the base's fix run
-f04.
+Hold repair keeps 12 ps of setup margin and is capped at 1.3% of the
+instances a mode. A pass stops before legalisation when more than 3% of
+its start's cells have been added, resized or removed. Every unchanged
+cell is then locked for ``detailed_placement``, so that only new and
+resized cells move. Each net whose pins changed, or one of whose cells was
+added, resized or moved, loses its detailed wiring and gets a new
+incremental global route, while every other net keeps its wires
+(``flow/incremental.tcl``). The detailed route is repeated on the nets that
+the router names when it stops with DRT-1231.
 
 ``eco/finish.tcl`` places fill, renames nets that share a cell's name,
 checks routing, antennas and the grid, writes the database, DEF and
 netlist, and extracts one SPEF, since the kit has one set of extraction
-rules. ``flow/gds.py`` streams the GDS. ``eco/timing.tcl`` times the base
-and the ECO database at the tapeout limits, one corner and mode a session,
-into ``reports/before.txt`` and ``reports/after.txt``.
+rules. The second and third passes (``ECO_PASS=2`` and ``3``) each read the
+finished database of the pass before and its extraction, mend the nets
+still over 95 ps in the same way, repair hold again when they changed
+anything, and route their changes; the third pass's route is finished as
+the tapeout database. ``flow/gds.py`` streams the GDS. ``eco/timing.tcl``
+times the base and the ECO database at the tapeout limits, one corner and
+mode a session, into ``reports/before.txt`` and ``reports/after.txt``.
 
 ``make check-eco-disturbance`` counts the cells added, resized, moved and
 removed against the base database, fill and decaps aside, and fails above
@@ -199,10 +202,10 @@ The base column is so06 and the own checks on f07, at the base limits
 (5 ps hold uncertainty, 150 ps transition); at the tapeout limits it would
 read worse.
 
-6. Not checked
-==============
+6. Not checked in the trials
+============================
 
-The end of the ECO's detailed route, its retry on a router miss, its
+In the trials of sections 3 and 4, the end of the ECO's detailed route, its retry on a router miss, its
 finish, extraction and sign-off run, and the hand-off views of the routed
 databases have not run.
 ``eco/finish.tcl`` ran on the unrouted trial database with its routing and
@@ -375,3 +378,194 @@ report; this reading was not confirmed in the tool's source. A repair of
 the remaining pins by explicit buffering or sizing from the extracted
 slews, as ``buffer_far_clock_loads`` does for clock nets, was not
 written in the time available.
+
+9. Transition repair on the extracted wires: trial e06
+======================================================
+
+``eco/slew_repair.tcl`` mends the nets that the design repair leaves. It
+reads the slews that the session's timing gives with the base's extraction
+read, and mends each signal net whose driver or loads see more than 95 ps
+(5 ps under the limit, for the nets that are rerouted). The trial e06 ran
+its first version, uncommitted, on f14 through ``make eco``: each net's
+driver was swapped for the next stronger cell of its kind and flavour
+where the net then read 95 ps or less, and otherwise a buffer went halfway
+between the driver and the centre of the loads.
+
+.. code-block:: text
+
+   eco hold     slew over limit    42  worst  123.5 ps  capacitance 0  fanout 0
+   eco          slew repair over 95 ps: 125 drivers resized, 79 buffers, 0 nets left
+   eco slew     slew over limit     0  worst   95.0 ps  capacitance 0  fanout 0
+   eco          changed 241 cells; 469 nets rerouted, 353 wires removed
+   eco          drc 0  wire length 806753 um  vias 827634
+   eco    func  ss  setup wns     19.7  tns        0.0  hold wns     16.7  tns        0.0
+   eco    func  ss  slew over limit    19  worst  121.3 ps  capacitance 0  fanout 0
+   eco    func  ff  setup wns    189.2  tns        0.0  hold wns      5.9  tns        0.0
+   eco    func  ff  slew over limit     0  worst   96.6 ps  capacitance 0  fanout 0
+
+The session counted no net over 95 ps after the repair, and the
+extraction of the routed result counted 19 pins over 100 ps at SS. Three
+causes were read from that extraction:
+
+- Once a cell is swapped or a buffer inserted, the session times the
+  edited nets from their placement estimate again, not from the
+  extraction. ``place16898`` (BUFx3 to BUFx4, 66 um to its four loads)
+  read 81.8 ps in the session and 116.5 ps once routed.
+- A rerouted net came out longer than before: 8 to 28% more wire
+  capacitance on the seven nets compared (``net19172`` 16.5 fF in the base,
+  21.2 fF after).
+- A buffer put halfway often landed on a macro: the net of the AND5x2
+  ``_75936_`` runs from x = 129 um over lane 0's candidate table (x = 133.3
+  to 150.0 um) to its load at x = 155 um. The legaliser moved the buffer
+  beside the load, and the driver still saw 12.2 fF (115.8 ps).
+
+After these edits the session's worst setup slack read -465 ps at SS
+while ``report_checks`` found no path under +19.6 ps; the vertex it named
+(``result_pattern_q[8]/SI`` in lane 2) had +898.7 ps, and a full timing
+update (``sta::find_timing_cmd 1``) gave +19.6 ps again. The stage now
+makes that update before its setup repair.
+
+The repair was changed on these findings:
+
+- The edit is chosen by the net's geometry, since it cannot be judged in
+  the same session. A net whose loads lie within 15 um of its driver keeps
+  its length when rerouted, and gets a stronger driver. Any other net, or
+  one without a stronger cell of its kind, gets one buffer, a BUFx6f at
+  least, halfway to the centre of its loads, or, where that point lies on
+  a macro (grown by 1.5 um), at the macro's edge on the driver's side.
+- A second pass (``ECO_PASS=2``) reads the first pass's finished database
+  and its own extraction, and mends the nets still over 95 ps in the same
+  way, then repairs hold again if it edited anything. ``make eco`` runs
+  both passes.
+- The final setup repair removes no buffer
+  (``-skip_buffer_removal``), so that it cannot undo the repair.
+
+10. Runs e07 and e08 on the signed-off base
+===========================================
+
+e07 ran ``make eco`` of commit 0078702 on f14: the first pass with the
+rules of section 9, its finish and extraction, and the second pass. e08
+(commit a30c28c) added the third pass, which read e07's second pass,
+finished and extracted; the two passes before it were e07's databases,
+whose code the third pass leaves unchanged (the stage stamp was brought
+up to date by hand, and the first two passes were not run again).
+
+.. code-block:: text
+
+   eco start    slew over limit    51  worst  123.5 ps  capacitance 0  fanout 0
+   eco hold     slew over limit    42  worst  123.5 ps  capacitance 0  fanout 0
+   eco          slew repair over 95 ps: 38 drivers resized, 158 buffers, 0 nets left
+   eco          changed 233 cells; 462 nets rerouted, 267 wires removed
+   eco          71605 nets keep their wires
+   eco          drc 0  wire length 806541 um  vias 828455
+   eco          step route              19.1 min  peak  20.2 GB
+   eco2 start   ff  setup wns    192.7  tns        0.0  hold wns      5.9  tns        0.0
+   eco2 start   slew over limit    11  worst  114.0 ps  capacitance 0  fanout 0
+   eco2         slew repair over 95 ps: 2 drivers resized, 15 buffers, 0 nets left
+   eco2         changed 18 cells; 36 nets rerouted, 20 wires removed
+   eco2         drc 0  wire length 806470 um  vias 828683
+   eco3 start   slew over limit     1  worst  105.8 ps  capacitance 0  fanout 0
+   eco3         slew repair over 95 ps: 0 drivers resized, 1 buffers, 0 nets left
+   eco3         changed 1 cells; 2 nets rerouted, 1 wires removed
+   eco3         72082 nets keep their wires
+   eco3         drc 0  wire length 806443 um  vias 828697
+   eco3         step route              15.6 min  peak  18.2 GB
+   eco3         cells  70071  area    10523 um2  slvt   3.1%  utilisation  52.2%
+   eco    func  ss  setup wns     19.7  tns        0.0  hold wns     16.6  tns        0.0
+   eco    func  ss  slew over limit     0  worst   95.0 ps  capacitance 0  fanout 0
+   eco    func  ff  setup wns    189.2  tns        0.0  hold wns      6.1  tns        0.0
+   eco    func  ff  slew over limit     0  worst   89.8 ps  capacitance 0  fanout 0
+   eco    shift ss  setup wns    797.5  tns        0.0  hold wns     16.6  tns        0.0
+   eco    shift ff  setup wns    887.0  tns        0.0  hold wns      6.1  tns        0.0
+
+The first pass left 11 pins over 100 ps on its own extraction (worst
+114.0 ps), the second one, and the third none: the worst transition of
+the tapeout database is 95.0 ps at SS and 89.8 ps at FF by the stage's
+own timing. The second pass also put one hold buffer on a path whose
+margin a stronger driver had taken (+5.9 ps to +6.1 ps at FF).
+
+The pin that the second pass left, ``place19105/A`` at 105.8 ps, lies on
+``net19106``, 51 um from a BUFx5 in lane 1 across to a buffer at x =
+227 um. That net's pins and cells were unchanged by the second pass, and
+it was not among the 36 nets that the pass rerouted; its extracted
+capacitance was 18.2 fF after the first pass and 22.6 fF after the
+second. The detailed router had redrawn it beside the second pass's
+changes, so the ECO runs a pass more than its changes alone would need.
+
+Each pass took 16 to 19 minutes of detailed routing, which visits the
+whole design however few nets changed, and 18 to 20 GB.
+
+11. Sign-off run soe03 on e08
+=============================
+
+soe03 ran ``signoff run signoff/pme_eco.toml --record`` on e08 (commit
+a30c28c, the record written in commit 3fef299), then ``make
+check-eco-disturbance``.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 161 s
+   PASS  slack        36 of 36 items passed, 169 s
+   PASS  frozen       10 of 10 items passed, 201 s
+   PASS  lvs          7 of 7 items passed, 340 s
+   PASS  clocks       16 of 16 items passed, 424 s
+   PASS  routing      6 of 6 items passed, 479 s
+   PASS  equiv        6 of 6 items passed, 528 s
+   PASS  mutants      2 of 2 items passed, 535 s
+   PASS  ir           2 of 2 items passed, 718 s
+   PASS  drc          3 of 3 items passed, 777 s
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pme_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   FIGURE eco_cells_added 212
+   FIGURE eco_cells_resized 40
+   FIGURE eco_cells_moved 14
+   FIGURE eco_disturbance_pct 0.36
+   FIGURE eco_hold_buffers_loop 1
+   FIGURE eco_hold_buffers_crossbar 11
+   FIGURE eco_hold_buffers_other 16
+   note: loop        1 endpoints, worst setup slack 970.3 ps before, 935.7 ps after
+   note: crossbar   11 endpoints, worst setup slack 885.6 ps before, 856.0 ps after
+   note: other      19 endpoints, worst setup slack 231.5 ps before, 232.8 ps after
+   PASS check-eco-disturbance
+
+The tapeout database is signed off at the tapeout limits. The worst slew
+is 95.0 ps at SS (the SI pin of ``offset_scale_q[3]`` in lane 1), 87.0 ps
+at TT and 89.9 ps at FF. The worst setup path is the output budget of
+``ing_credit_clear`` (+15.8 ps at SS), and between registers +29.6 ps
+(``rec_tready`` to ``rec_tdata[13]``); hold is +6.1 ps at FF
+(``bank_read_q[886]`` to ``bank_read_q[966]/SI`` in the store) and
++16.6 ps at SS. The mutants check caught 29 of 30 (18 of 20 in control
+logic), with the same survivors as so09.
+
+Before and after, at the tapeout limits. Timing rows are the ECO's own
+timing (``eco/timing.tcl``, reports ``before.txt`` and ``after.txt``) and
+the sign-off figures where named; the clock tree and cell rows are the own
+checks on each database.
+
+==================================  ================  ================  ==========
+Figure                              Base (f14)        ECO (e08)         Limit
+==================================  ================  ================  ==========
+Setup WNS / TNS, SS, ``func``       +19.4 / 0 ps      +19.7 / 0 ps      0
+Setup WNS, SS, sign-off             +16.8 ps (so09)   +15.8 ps (soe03)  0
+Setup WNS, FF, ``func``             +189.0 ps         +189.2 ps         0
+Setup WNS, SS / FF, ``shift``       +797.5 / +887.0   +797.5 / +887.0   0
+Hold WNS / TNS, FF, ``func``        -4.3 / -4.3 ps    +6.1 / 0 ps       0
+Hold WNS / TNS, SS, ``func``        +16.9 / 0 ps      +16.6 / 0 ps      0
+Hold WNS, FF / SS, ``shift``        -4.3 / +16.9 ps   +6.1 / +16.6 ps   0
+Pins over 100 ps, SS / FF           51 / 9            0 / 0             0
+Worst transition, SS / FF           123.5 / 106.3 ps  95.0 / 89.8 ps    100 ps
+Worst fanout                        24                24                24
+Clock pin slew, TT                  55.5 ps (so09)    55.7 ps (soe03)   60 ps
+``clk`` insertion / skew, SS        374.3 / 93.7 ps   373.0 / 92.6 ps   350 / 80
+``clk`` insertion / skew, FF        258.3 / 66.0 ps   257.8 / 65.5 ps   350 / 80
+``ctrl_clk`` insertion, SS / FF     325.5 / 232.2 ps  325.3 / 232.1 ps  420 ps
+Static drop, VDD / VSS              2.38 / 2.41%      2.38 / 2.41%      3%
+Cells                               69,859            70,071
+Cell area                           10,494.2 um2      10,523.3 um2
+Hold buffers, share of cell area    4.95% (7,031)     4.96% (7,059)     8%
+Added / resized / moved             --                212 / 40 / 14     3% (2,095)
+==================================  ================  ================  ==========
+
+The base's hold and transition rows are at the tapeout limits, which the
+base is not held to; at its own limits it passes (so09).

@@ -640,3 +640,35 @@ were timed from placement until routed, as the split nets of f07 were.
 f14 ran in a folder of its own while f13's sign-off run used the main
 build, and its database was then taken into the main build as
 ``fix3.odb``.
+
+9. A clean checkout of the flow (cl01)
+======================================
+
+cl01 cloned commit d34b759 into a folder of its own with an empty build
+folder and ran ``make THREADS=8 build/pme/final.gds``, beside the ECO
+runs e07 and e08.
+
+- Synthesis wrote a netlist equal byte for byte to the main build's, and
+  the stamps of the floorplan, grid, global placement, placement and tree
+  stages equalled the main build's, so each of those stages read the same
+  database as there. The tree's database differed as a file but wrote the
+  same DEF, and its report was the same line for line.
+- The route stage's repair and global route gave the same figures as r03
+  (global-route slack -42.3 ps setup and -58.0 ps hold at SS). Its detailed
+  route did not: 805,417 um of wire and 801,807 vias, against 805,378 um
+  and 801,884 vias in r03, both with no violation. The detailed route
+  therefore does not repeat exactly on eight threads; why was not found.
+- The post-route stage ended in the second iteration of its detailed
+  route, 70% through, right after the router's message
+  ``[ERROR DRT-1231] Pin g_lane\[3\].u_lane.u_compare.pattern_q\[80\]_reg/SE
+  does not have access point``, with no Tcl error and no line of the
+  stage's retry, which destroys the wires of such a net and routes again
+  (``flow/incremental.tcl``). The first time, the ECO's second pass was
+  routing beside it (18.7 GB each on a 47 GB machine); it was started
+  again from that stage and ended at the same point with the same message
+  while no other route ran. The process ends there, so the retry never
+  runs. This stops ``make signoff`` from a clean checkout. The main build's
+  post-route run r05 read r03's route, which led to no such pin.
+
+The clean build folder is kept with its route and extraction, so that the
+stage can be run again from there.

@@ -350,3 +350,27 @@ slew 55.5 ps at TT, static drop 2.41%, power 59.3 mW, DRC on its sample
 windows, LVS and routing clean. The own checks on f14 pass except
 ``check-clock-tree`` at SS (``clk`` insertion 374.3 ps and skew 93.7 ps
 against 350 and 80 ps), which ``signoff`` does not measure.
+
+12. Release runs rel01 and rel02
+================================
+
+With the base signed off in so09 and the tapeout database in soe03, both
+configurations were run with ``--release`` on the same databases (commit
+3fef299), side by side:
+
+.. code-block:: text
+
+   signoff run signoff/pme.toml --release
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS pme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/pme_eco.toml --release
+   PASS  frozen       10 of 10 items passed, 287 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS pme_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars pass for both, and ``record`` found each run's figures
+equal to ``runs/signoff.csv``. Release 1.0 is still not made: the
+databases were built stage by stage in the main build, not by one ``make
+signoff`` from a clean checkout, which stops in the post-route stage
+(route.rst, section 9), and the own clock tree check fails at SS on both.

@@ -11,7 +11,7 @@ port, and the tables are loaded over AXI4-Lite at half the core clock. The
 block is implemented flat on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with twelve
 SRAM macros.
 
-![routed layout](runs/layout.png)
+![routed layout of the tapeout database](runs/layout_eco.png)
 
 The specification is in `doc/` (reStructuredText): `spec.rst` (design,
 pipeline, clocking, floorplan and the derived sizes), `interface.rst` (ports,
@@ -20,45 +20,61 @@ and `integration.rst`.
 
 ## Status
 
-The **base database is signed off**: the whole `signoff run
-signoff/pme.toml` gives SIGNOFF PASS on the fix run f14 (run so09, 28
-checks passed, `signoff/pending` empty). Setup is met by +16.8 ps at SS,
-hold by +0.7 ps at FF, the worst transition is 123.5 ps, and routing, DRC,
-LVS, clock pin slew and IR drop pass. It was not built by one `make
-signoff` from a clean checkout, and one own target misses: the `clk`
-insertion delay and skew at SS (374.3 ps and 93.7 ps against 350 and
-80 ps), which `signoff` does not measure.
+Both configurations pass their whole sign-off runs on the databases of
+this build, and release 1.0 has **not** been made: the flow does not yet
+rebuild from a clean checkout, and one own target misses.
 
-The **design as a whole is not signed off**, and release 1.0 has not been
-made. The tapeout ECO (run e05 on f14) closes hold at the tapeout's 10 ps
-uncertainty with 37 added cells (0.05% of the base), keeps setup at SS,
-and passes the `frozen` check, but 44 pins stay over the tapeout's 100 ps
-transition limit at SS (worst 123.6 ps): its sign-off run soe01 fails
-`electrical`, as does soe02, which recorded its figures in
-`runs/signoff.csv` (`runs/eco.rst`, sections 7 and 8). The hand-off views of
-both databases are built (`make views`). No `--release` run was made.
+- The **base database** (fix run f14) gives SIGNOFF PASS in the whole
+  `signoff run signoff/pme.toml` (so09, 28 checks passed). Setup is met by
+  +16.8 ps at SS, hold by +0.7 ps at FF, the worst transition is 123.5 ps,
+  and routing, DRC, LVS, clock pin slew and IR drop pass.
+- The **tapeout database** (ECO run e08, three passes on f14) gives
+  SIGNOFF PASS in the whole `signoff run signoff/pme_eco.toml` (soe03, 29
+  checks passed, with `--record`). At the tapeout limits, hold is met by
+  +6.1 ps at FF with 10 ps of uncertainty, setup by +15.8 ps at SS, and no
+  pin is over 100 ps (worst 95.0 ps at SS); the `frozen` check against
+  the base, equivalence, routing, DRC, LVS and IR (2.41%) pass. The ECO
+  added, resized or moved 252 of the base's 69,859 cells (0.36%).
+- **Release bars**: `signoff run ... --release` gives SIGNOFF PASS for
+  both on these databases (rel01 on the base, 29 checks; rel02 on the
+  tapeout database, 30 checks; commit 3fef299), with `record` equal to
+  `runs/signoff.csv`. This is not release 1.0, which also needs both
+  databases rebuilt by one `make signoff` from a clean checkout and every
+  own check passing.
+- **Clean checkout**: a fresh clone built every stage to the route, but its
+  post-route stage ends in the detailed router on a pin without an access
+  point (DRT-1231), twice at the same point, so `make signoff` from a
+  clean checkout does not complete (`runs/route.rst`, section 9, run
+  cl01). Its stages up to the tree repeated the main build exactly; its
+  detailed route did not (805,417 um of wire against 805,378 um in r03).
+- **Own target missed**: the `clk` insertion delay and skew at SS (374.3 ps
+  and 93.7 ps on the base, 373.0 ps and 92.6 ps on the tapeout database,
+  against 350 and 80 ps), which `signoff` does not measure. The latest
+  sinks are compare-unit registers of lanes 0 and 3; the latest path runs
+  through six balancing delay buffers ahead of its lane gate copy. 339 of
+  the 11,317 `clk` sinks are over 350 ps at SS on f14 (a reading of the
+  own check's SS extraction).
 
-The M6 short that stalled the second fix pass (f08 to f11) was never
-cleared by redrawing the shorted nets, with their old guides or with new
-ones that kept off M6 near it (`runs/route.rst`, section 8). The second
-pass therefore routes every net again, which moved hold by up to 23 ps
-(f12), and a third pass repairs on its extraction, buffers the far loads
-of a gate copy that had no stronger cell, and routes only its own
-changes (f13, f14). The third pass first looked for far loads after the
-design repair, in whose session the net read 100 ps instead of 180 ps
-(f13, so07); it now looks first.
+The ECO's transition repair (`eco/slew_repair.tcl`) reads the slews of the
+extraction rather than the design repair's placement estimate, buffers long
+nets halfway to their loads (at a macro's edge where that point lies on a
+macro) and gives short ones a stronger driver; each further pass judges the
+one before on its own extraction, since the router redraws some neighbours
+of the nets it reroutes (`runs/eco.rst`, sections 9 and 10). Before it, 44
+pins stayed over 100 ps at SS (e05, soe01, soe02).
 
 **RTL freeze.** The RTL is frozen as it stands in commit 2358c6a and has not
 changed since. The outline of 309.74 x 194.94 um and the pin order are
 frozen with it.
 
-Figures come from commit 67065b2 and the runs of `runs/README.rst`: the
-tree c07 (commit d913212), the route r03 (route stage of commit 9685ff1),
-the post-route run r05 (commit a58b292), the fix runs f07 (commit ce6ab7a),
-f12 (commit 43c368f) and f14 (commit db2db03), the sign-off run so09 on
-f14 and the own checks on f14. The testbench, coverage and mutant figures
-come from so09. The tapeout figures come from the ECO run e05 and its
-sign-off run soe01 (commit 3cdcc6e) and soe02 (commit 19758ed).
+Figures come from the runs of `runs/README.rst`: the base's from commit
+67065b2 (the tree c07 of commit d913212, the route r03 of commit 9685ff1,
+the post-route run r05 of commit a58b292, the fix runs f07 of ce6ab7a, f12
+of 43c368f and f14 of db2db03, the sign-off run so09 and the own checks on
+f14); the tapeout database's from the ECO runs e07 (commit 0078702) and e08
+with its sign-off run soe03 and its own checks (commit a30c28c); the clean
+checkout cl01 from commit d34b759. The testbench, coverage and mutant
+figures come from so09 and soe03.
 
 Closed:
 - Specification, interface specification, design review (R1 to R29) and
@@ -71,6 +87,12 @@ Closed:
 - The base database: SIGNOFF PASS in so09 on f14, with routing, DRC and
   LVS clean, setup +16.8 ps at SS, hold at SS, TT and FF in both modes
   (+0.7 ps at FF), no pin over 150 ps (worst 123.5 ps) and fanout met.
+- The tapeout database: SIGNOFF PASS in soe03 on e08 at the tapeout
+  limits, with hold +6.1 ps at FF at 10 ps of uncertainty, no pin over
+  100 ps (worst 95.0 ps), the `frozen` check against the base, and 252
+  cells changed (0.36%, `check-eco-disturbance`). Its own checks pass
+  except the clock tree at SS (utilization 52.15%, SLVT 3.14%, hold
+  buffers 4.96%, scan-sim with no mismatch).
 - Clock tree by region (`runs/clock_tree.rst`, section 5), with slow clock
   nets split by place after routing (design specification, section 4.3):
   the clock pin slew check passes (55.5 ps at TT, so09), and equivalence
@@ -100,23 +122,25 @@ Open:
   `ctrl_clk` passes at both corners (325.5 and 232.2 ps). The latest pin
   is a flop behind the new far-load buffers of lane 0 (f14); on f13 it
   was a reset synchroniser (371.4 ps).
-- **Tapeout transition**: 44 pins over 100 ps at SS, 13 at TT and 9 at
-  FF on the ECO database (worst 123.6 ps, soe01). The design repair of
-  the ECO, like the base's third fix pass against its own 100 ps target,
-  counts fewer misses than the report of the same session and leaves
-  these. The worst, a 28 um net with 13.3 fF of extracted wire, was left
-  unchanged, which points to the repair judging wires by its placement
-  estimate (`runs/eco.rst`, section 8); not confirmed. A route of every net (trial e04 on
-  f07) was clean but moved 694 pins over 100 ps, so the ECO keeps the
-  base's wires.
-- **Release 1.0**: not made; it needs both configurations to pass in one
-  `make signoff` from a clean checkout.
-- The whole `make signoff` has not been run from a clean checkout: the
-  flow to the GDS now takes about five hours on eight threads. Stage
-  stamps were brought up to date by hand after edits that leave the
-  results of the earlier stages unchanged (the route-change retry and the
-  third pass's code run only when a route keeps misses or in the third
-  pass).
+- **Release 1.0**: not made. It needs both configurations to pass in one
+  `make signoff` from a clean checkout, and that stops in the post-route
+  stage (below).
+- **Clean checkout** (cl01, `runs/route.rst`, section 9): the post-route
+  stage ends in the detailed router's second iteration right after
+  `DRT-1231` on `g_lane[3].u_lane.u_compare.pattern_q[80]_reg/SE`, with
+  no Tcl error, so the stage's retry on such a pin never runs; it did so
+  twice. The main build's databases were made stage by stage, with stamps
+  brought up to date by hand after edits that left the earlier stages'
+  results unchanged (the route-change retry, the third fix pass and the
+  ECO's third pass run only in their own cases).
+- **Detailed routing does not repeat exactly**: cl01's route stage gave
+  805,417 um and 801,807 vias from the same placement, tree and global
+  route as r03 (805,378 um, 801,884 vias) on eight threads. The cause was
+  not found. The hold margin of the base at FF is 0.7 ps, so a rebuilt
+  base may differ from f14 by more than that.
+- **Two detailed routes side by side** (about 19 GB each) leave the 47 GB
+  machine with little memory; the flow's runs should not overlap their
+  routes.
 - The placed count is 59,013 (69,859 after the fix stages) against a
   planned 50,000, with four lanes kept.
 - The control port takes 4,344 cells against 2,500 planned.
@@ -132,68 +156,85 @@ Open:
 
 ## Sign-off
 
-The last whole run is so09 (`runs/signoff.rst`, section 11) on the fix run
-f14: **SIGNOFF PASS**, 28 checks passed, with `--record`, which wrote its
-figures to `runs/signoff.csv`. DRC runs on a sample of 124 of the die's
-620 windows. so08, on the same database, failed only on the transition
-row of `signoff/pending`, which it had read before the row was removed.
+The last whole runs are so09 on the base (`runs/signoff.rst`, section 11)
+and soe03 on the tapeout database (`runs/eco.rst`, section 11), both
+**SIGNOFF PASS** and both with `--record`, which wrote their figures to
+`runs/signoff.csv`. DRC runs on a sample of 124 of the die's 620 windows.
 
-| Check | Verdict | Figure |
+| Check | Base, so09 | Tapeout, soe03 |
 |---|---|---|
-| lock, size, placement, structure, design, grid, bench, coverage, crossings, macros, parasitics, electrical, corners, slack, gatesim, power, equiv, exceptions, constrained, sdc, clocks, rtl, mutants, ir, routing, drc, lvs, goals | pass | setup +16.8 ps SS; hold +0.7 ps FF; worst transition 123.5 ps; power 59.3 mW; IR 2.41%; clock pin slew 55.5 ps at TT; equivalence with every gate copy |
-| record | N/A | figures written by `--record` |
-| antenna, frozen, rebuilt, levels, faults | N/A | no antenna rules in the kit; nothing listed |
+| lock, size, placement, structure, design, grid, bench, coverage, crossings, macros, parasitics, corners, gatesim, power, equiv, exceptions, constrained, sdc, rtl, mutants, routing, drc, lvs, goals | pass | pass |
+| slack | pass: setup +16.8 ps SS, hold +0.7 ps FF (5 ps) | pass: setup +15.8 ps SS, hold +6.1 ps FF (10 ps) |
+| electrical | pass: worst 123.5 ps (150 ps) | pass: worst 95.0 ps (100 ps) |
+| clocks | pass: pin slew 55.5 ps at TT | pass: pin slew 55.7 ps at TT |
+| ir | pass: 2.41% | pass: 2.38% VDD, 2.41% VSS |
+| frozen | N/A | pass: ports, pins, pin order, outline, logic, clock tree, M8 and M9 grid against the base |
+| record | N/A (written) | N/A (written) |
+| antenna, rebuilt, levels, faults | N/A | N/A |
+
+The release runs rel01 (`signoff run signoff/pme.toml --release`) and
+rel02 (`signoff run signoff/pme_eco.toml --release`) on the same
+databases, commit 3fef299, gave `SIGNOFF PASS pme: 29 passed` and
+`SIGNOFF PASS pme_eco: 30 passed`, the record check comparing each run's
+figures with `runs/signoff.csv`.
 
 ## Targets and measured results
 
 The targets of the requirements are listed below against the measured
-figures of the base database. "f14" is the third fix run, "so09" the whole
-sign-off run on it, and the own checks are the `make` targets of the last
-table. The tapeout database's figures are in `runs/eco.rst`.
+figures of both databases. "f14" is the base's third fix run and "so09"
+the whole sign-off run on it; "e08" is the tapeout ECO and "soe03" its
+whole sign-off run; the own checks are the `make` targets of the next
+table (on the tapeout database, `make own-checks-eco`). The tapeout
+database is checked at the tapeout limits (hold uncertainty 10 ps,
+transition 100 ps).
 
-| Target | Limit | Base database | Run | State |
-|---|---|---|---|---|
-| Core clock | 900 MHz (1,111 ps) | setup WNS +16.8 ps, extracted | so09 | met |
-| Control clock | 450 MHz | timed in the same run | so09 | met |
-| Scan shift | 100 MHz | setup WNS +797.5 ps at SS | so09 | met |
-| Hold | 5 ps uncertainty (10 ps in the ECO) | +0.7 ps FF, +14.2 ps TT, +21.9 ps SS | so09 | met |
-| Max transition | 150 ps (100 ps in the ECO) | worst 123.5 ps at SS | so09 | met |
-| Max fanout | 24 | worst 24 | so09 | met |
-| Clock pin slew | 60 ps at TT | 55.5 ps | so09 | met |
-| Routing, DRC, LVS | clean | pass | so09 | met |
-| Port budgets | 450 / 500 / 550 / 1,000 ps | sdc and constrained checks pass | so09 | met |
-| Clock skew | 80 ps | 93.7 ps SS, 66.0 ps FF | f14, `check-clock-tree` | open |
-| Insertion delay | 350 ps (420 ps `ctrl_clk`) | 374.3 ps SS, 258.3 ps FF; `ctrl_clk` 325.5 / 232.2 ps | f14, `check-clock-tree` | open on `clk` |
-| Utilization, shape | 52% at 1.6:1 | 52.10% at 1.602:1 | f14, `check-utilization` | met |
-| Die area goal | 59,000 to 60,400 um2 | 60,381 um2 | so09 | met |
-| Placed cells | about 50,000 (3 to 5 lanes) | 59,013 placed, 69,859 after the fix stages | p05, f14 | above, see record |
-| SLVT share | at most 28% | 3.15% of cells | f14, `check-vt` | met |
-| Hold buffers | under 8% of cell area | 4.95% (7,031 buffers) | f14, `check-hold-buffers` | met |
-| Static IR drop | 3% per rail | 2.41% | so09 | met |
-| Throughput | 1.5 bytes per cycle per lane | 2.013 (lowest lane) | so09 bench | met |
-| Power | workload figure | 59.3 mW | so09 | reported |
+| Target | Limit | Base database | Tapeout database | Runs | State |
+|---|---|---|---|---|---|
+| Core clock | 900 MHz (1,111 ps) | setup WNS +16.8 ps | +15.8 ps | so09, soe03 | met |
+| Control clock | 450 MHz | timed in the same run | timed | so09, soe03 | met |
+| Scan shift | 100 MHz | setup WNS +797.5 ps at SS | +797.5 ps | so09, soe03 | met |
+| Hold | 5 ps uncertainty, 10 ps for tapeout | +0.7 ps FF, +14.2 TT, +21.9 SS | +6.1 ps FF, +9.5 TT, +16.6 SS | so09, soe03 | met |
+| Max transition | 150 ps, 100 ps for tapeout | worst 123.5 ps at SS | worst 95.0 ps at SS | so09, soe03 | met |
+| Max fanout | 24 | worst 24 | worst 24 | so09, soe03 | met |
+| Clock pin slew | 60 ps at TT | 55.5 ps | 55.7 ps | so09, soe03 | met |
+| Routing, DRC, LVS | clean | pass | pass | so09, soe03 | met |
+| Port budgets | 450 / 500 / 550 / 1,000 ps | sdc and constrained checks pass | pass | so09, soe03 | met |
+| ECO disturbance | at most 3% of the base's cells | -- | 252 cells, 0.36% | e08, `check-eco-disturbance` | met |
+| Frozen for the ECO | ports, pins, outline, grid, clock tree | -- | 0 changes | soe03 | met |
+| Clock skew | 80 ps | 93.7 ps SS, 66.0 ps FF | 92.6 ps SS, 65.5 ps FF | f14, e08, `check-clock-tree` | open at SS |
+| Insertion delay | 350 ps (420 ps `ctrl_clk`) | 374.3 ps SS, 258.3 ps FF; `ctrl_clk` 325.5 / 232.2 ps | 373.0 ps SS, 257.8 ps FF; `ctrl_clk` 325.3 / 232.1 ps | f14, e08, `check-clock-tree` | open on `clk` at SS |
+| Utilization, shape | 52% at 1.6:1 | 52.10% at 1.602:1 | 52.15% at 1.602:1 | f14, e08, `check-utilization` | met |
+| Die area goal | 59,000 to 60,400 um2 | 60,381 um2 | 60,381 um2 | so09, soe03 | met |
+| Placed cells | about 50,000 (3 to 5 lanes) | 59,013 placed, 69,859 after the fix stages | 70,071 | p05, f14, e08 | above, see record |
+| SLVT share | at most 28% | 3.15% of cells | 3.14% | f14, e08, `check-vt` | met |
+| Hold buffers | under 8% of cell area | 4.95% (7,031 buffers) | 4.96% (7,059) | f14, e08, `check-hold-buffers` | met |
+| Static IR drop | 3% per rail | 2.41% | 2.41% | so09, soe03 | met |
+| Throughput | 1.5 bytes per cycle per lane | 2.013 (lowest lane) | same RTL and bench | so09 bench | met |
+| Power | workload figure | 59.3 mW | 59.3 mW | so09, soe03 | reported |
 
 The own checks cover the targets that `signoff` does not measure. Each is
 seen to fail on its bad input (`make check-scripts-fail`, run on commit
 e6a47fd). Their results on the fix run f14 (`make own-checks` on the
-final database of commit db2db03) are listed below.
+final database of commit db2db03) and on the tapeout database e08 (`make
+own-checks-eco`, commit a30c28c) are listed below.
 
-| Check | Script | Result on f14 | State |
-|---|---|---|---|
-| `check-utilization` | `scripts/utilization.tcl` | 52.10% at 1.602:1 | pass, within its band of 1 point |
-| `check-vt` | `scripts/vt_share.tcl` | SLVT 3.15% of cells | pass |
-| `check-hold-buffers` | `scripts/hold_buffers.tcl` | 4.95% of cell area (7,031 buffers) | pass |
-| `check-clock-tree` | `scripts/clock_tree.tcl` | `clk` 374.3 ps, skew 93.7 ps at SS; 258.3 ps, 66.0 ps at FF; `ctrl_clk` 325.5 / 232.2 ps | fail at SS |
-| `check-xprop` | `scripts/xprop.sh` | no unknown output after reset, tables unchanged across core resets, idle lane clocks stopped | pass |
-| `scan-sim` | `scripts/scan_sim.sh` | 11,316 flops and 341 lock-up latches on eight chains, no mismatch with the resets released or held low | pass |
-| `check-power-sources` | `scripts/bump_sources.tcl` | 24 VDD and 28 VSS bumps, 210 and 245 feed points, file equal to the grid's | pass |
+| Check | Script | Result on f14 | Result on e08 | State |
+|---|---|---|---|---|
+| `check-utilization` | `scripts/utilization.tcl` | 52.10% at 1.602:1 | 52.15% at 1.602:1 | pass, within its band of 1 point |
+| `check-vt` | `scripts/vt_share.tcl` | SLVT 3.15% of cells | 3.14% | pass |
+| `check-hold-buffers` | `scripts/hold_buffers.tcl` | 4.95% of cell area (7,031 buffers) | 4.96% (7,059) | pass |
+| `check-clock-tree` | `scripts/clock_tree.tcl` | `clk` 374.3 ps, skew 93.7 ps at SS; 258.3 ps, 66.0 ps at FF; `ctrl_clk` 325.5 / 232.2 ps | `clk` 373.0 ps, 92.6 ps at SS; 257.8 ps, 65.5 ps at FF; `ctrl_clk` 325.3 / 232.1 ps | fail at SS |
+| `check-xprop` | `scripts/xprop.sh` | no unknown output after reset, tables unchanged across core resets, idle lane clocks stopped | RTL check, not run again | pass |
+| `scan-sim` | `scripts/scan_sim.sh` | 11,316 flops and 341 lock-up latches on eight chains, no mismatch with the resets released or held low | the same, no mismatch | pass |
+| `check-power-sources` | `scripts/bump_sources.tcl` | 24 VDD and 28 VSS bumps, 210 and 245 feed points, file equal to the grid's | grid frozen, not run again | pass |
+| `check-eco-disturbance` | `scripts/eco_disturbance.tcl` | -- | 212 added, 40 resized, 14 moved; 0.36% of 69,859; hold buffers 1 loop, 11 crossbar, 16 other | pass |
 
 ## Hand-off views
 
 `make views` writes the views of both databases into `build/pme/views/`
 (base, from `build/pme/final.odb` of f14) and `build/pme_eco/views/`
-(tapeout, from `build/pme_eco/final.odb` of e05); they are built files and
-are not committed. Both sets were written on commit 3cdcc6e's flow.
+(tapeout, from `build/pme_eco/final.odb` of e08); they are built files and
+are not committed. The base's set was written on commit 3cdcc6e's flow and the tapeout's on commit a30c28c's.
 
 | View | File | Written from |
 |---|---|---|
@@ -231,11 +272,11 @@ needs Python 3.11 with its standard library only.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test and `signoff run signoff/pme.toml --only lock,design,bench,coverage,mutants`, beside the flow through global placement (in `build/ci`, without timing-driven placement) with its constraint, macro, supply and floorplan checks; then `signoff run --early` on that placed database |
-| `make signoff` | every stage from the RTL to the GDS in `build/pme/`, the whole `signoff run signoff/pme.toml` and every own check, then the tapeout ECO with `signoff run signoff/pme_eco.toml` and its disturbance check, and the views of both databases; it fails if any part fails |
+| `make signoff` | every stage from the RTL to the GDS in `build/pme/`, the whole `signoff run signoff/pme.toml` and every own check, then the tapeout ECO with `signoff run signoff/pme_eco.toml`, its disturbance check and its own checks, and the views of both databases; it fails if any part fails |
 | `make place`, `make cts`, `make route`, `make post-route`, `make fix`, `make fix2`, `make final` | the flow up to that stage; `post-route` repairs on the route's extraction (made in a session of its own, `flow/extract.tcl`) and routes the nets it changed while every other net keeps its wires; `fix` and `fix2` repair twice more on the extraction of the stage before and route their changes the same way, `fix2` without splitting clock nets; `final` writes `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds` |
-| `make eco`, `make signoff-eco` | the tapeout ECO on the routed base into `build/pme_eco/`, and its sign-off run with the disturbance check |
+| `make eco`, `make signoff-eco`, `make own-checks-eco` | the tapeout ECO on the routed base into `build/pme_eco/` (three passes, each judged on the extraction of the one before), its sign-off run with the disturbance check, and the own checks on the tapeout database |
 | `make views` | the hand-off views of both databases: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of each mode |
-| `make runs/layout.png` | the routed picture |
+| `make runs/layout.png`, `make runs/layout_eco.png` | the routed pictures of the base and the tapeout database |
 | `make own-checks` | the own checks listed above, each run even when another fails |
 | `make power-sources` | rewrites `signoff/pme.power.toml` from the power grid |
 | `make check-scripts-fail` | shows each own check failing on its bad input |
@@ -247,8 +288,10 @@ stage's repair takes about 25 minutes and its detailed routing 34 to 42
 minutes and 18 GB (r02, r03); the post-route stage took 49 minutes (r05)
 and the fix stage about 30 (f07), most of it in pin access and the first
 pass of the detailed router, which visit the whole design even when few
-nets changed. `signoff run signoff/pme.toml --record` rewrites
-`runs/signoff.csv`.
+nets changed. The ECO's three passes took about 85 minutes (e07 and e08),
+16 to 19 of them in each pass's detailed route, which takes 18 to 20 GB:
+two such routes side by side leave the 47 GB machine with little memory.
+`signoff run signoff/pme.toml --record` rewrites `runs/signoff.csv`.
 
 `build/` is a link made by hand to a folder under `/var/cache`; a fresh
 checkout builds into a plain `build/` folder.
