@@ -421,8 +421,9 @@ are named below with their result.
        largest gate.
      - low
      - Skew and clock pin transition are measured again after the ECO.
-     - The ECO run record
-     - see the ECO run record
+     - ``make own-checks-eco`` and the sign-off run soe03 on e08
+     - e08 resized no clock cell; ``clk`` skew 92.6 ps at SS (93.7 ps on
+       f14, still over 80 ps), clock pin slew 55.7 ps at TT (pass)
    * - R29
      - The 455 um to the farthest sink and the count of 85 gates predate the
        frozen outline and the copies.

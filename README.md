@@ -112,8 +112,8 @@ Closed:
   passes on commit e6a47fd, with the new table, idle-gate and lock-up latch
   cases).
 - CI (`.ci/run`, the test command `make ci`) passes from a fresh clone with
-  an empty HOME in about 10 minutes on commit 19758ed, run beside a
-  sign-off run.
+  an empty HOME in about 6 minutes on commit d6148da, run beside the
+  clean-checkout flow cl01.
 
 Open:
 - **Clock insertion and skew**: `clk` 374.3 ps and 93.7 ps of skew at SS
