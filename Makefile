@@ -33,12 +33,12 @@ SYNTH_SETTINGS = $(shell sed -n '1,/^\# Floorplan/p' flow/settings.tcl | sha256s
 TOOLS         =  TOOLS="$(shell yosys -V) $(shell openroad -version 2>/dev/null | head -1)"
 
 # One OpenROAD session: its log goes to the stage's file, and a failure shows
-# the log's errors. A session that the router ended on a pin without an
-# access point runs again (flow/retry_access.sh).
+# the log's errors. A script's own error goes to standard output and not to
+# the log, so that output is kept beside the log and shown too.
 define openroad
 	@mkdir -p $(LOGS)
-	$(2) flow/retry_access.sh $(LOGS)/$(1).log $(OPENROAD) -log $(LOGS)/$(1).log $(3) > /dev/null \
-	    || { grep -E 'ERROR|Error|FAIL' $(LOGS)/$(1).log | tail -20; exit 1; }
+	$(2) $(OPENROAD) -log $(LOGS)/$(1).log $(3) > $(LOGS)/$(1).out \
+	    || { grep -E 'ERROR|Error|FAIL' $(LOGS)/$(1).log | tail -20 || true; grep -E 'Error' $(LOGS)/$(1).out || true; exit 1; }
 endef
 
 .PHONY: all synth floorplan pdn gplace place cts ci-flow ci-checks check-floorplan clean-flow FORCE

@@ -19,9 +19,8 @@ ECO_MODES := func shift
 # One OpenROAD session of the ECO, reading the base and writing the ECO's folder
 define eco_openroad
 	@mkdir -p $(ECO_LOGS)
-	BUILD_DIR=$(ECO_DIR) BASE_DB=$(ECO_BASE) $(2) flow/retry_access.sh $(ECO_LOGS)/$(1).log \
-	    $(OPENROAD) -log $(ECO_LOGS)/$(1).log $(3) > /dev/null \
-	    || { grep -E 'ERROR|Error|FAIL' $(ECO_LOGS)/$(1).log | tail -20; exit 1; }
+	BUILD_DIR=$(ECO_DIR) BASE_DB=$(ECO_BASE) $(2) $(OPENROAD) -log $(ECO_LOGS)/$(1).log $(3) > $(ECO_LOGS)/$(1).out \
+	    || { grep -E 'ERROR|Error|FAIL' $(ECO_LOGS)/$(1).log | tail -20 || true; grep -E 'Error' $(ECO_LOGS)/$(1).out || true; exit 1; }
 endef
 
 # Setup, hold and design rules of one database at the tapeout limits, one

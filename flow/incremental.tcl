@@ -31,6 +31,18 @@ proc net_pins {block} {
     return $pins
 }
 
+# A net or instance named in a tool's message. The database keeps the
+# escapes of the names' brackets (g_lane\[3\]), which messages print as they
+# are, so the name is tried as printed, then without and with the escapes.
+proc find_named {block kind name} {
+    set plain [string map {\\ ""} $name]
+    foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+        set object [$block find$kind $candidate]
+        if {$object ne "NULL"} { return $object }
+    }
+    return NULL
+}
+
 # Overflow from the congestion table of a verbose global route
 proc incremental_overflow {label route_log} {
     global figures
@@ -186,29 +198,6 @@ proc route_changes {label start_state start_pins drc_report} {
             }
         }
     }
-    # A stage that the router ended on a pin without an access point
-    # (DRT-1231) runs again with those pins in ACCESS_PINS, and their nets
-    # are rerouted from the start (flow/retry_access.sh). In the flow of a
-    # clean checkout (cl01) the router ended the post-route stage's process
-    # there, so the retry below never ran.
-    if {[info exists ::env(ACCESS_PINS)]} {
-        foreach word $::env(ACCESS_PINS) {
-            set word [string map {\\ ""} $word]
-            if {![regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-                error "$label: ACCESS_PINS names '$word', which is no instance pin"
-            }
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-                error "$label: ACCESS_PINS names '$word', which this database does not hold"
-            }
-            set net [[$inst findITerm $pin_name] getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] 1
-                lappend figures [format "%-12s net %s of pin %s rerouted for its access point" $label \
-                    [$net getName] $word]
-            }
-        }
-    }
     set destroyed 0
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
@@ -241,10 +230,10 @@ proc route_changes {label start_state start_pins drc_report} {
         }
         set access_nets {}
         foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
-            foreach word [split [string map {\\ ""} $line] " (),"] {
-                set net [$block findNet $word]
+            foreach word [split $line " (),"] {
+                set net [find_named $block Net $word]
                 if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-                    set inst [$block findInst $inst_name]
+                    set inst [find_named $block Inst $inst_name]
                     if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
                         set net [[$inst findITerm $pin_name] getNet]
                     }
@@ -279,7 +268,7 @@ proc route_changes {label start_state start_pins drc_report} {
         set report [read [set handle [open $drc_report]]][close $handle]
         set offenders {}
         foreach word [regexp -all -inline {net:\S+} $report] {
-            set net [$block findNet [string map {\\ ""} [string range $word 4 end]]]
+            set net [find_named $block Net [string range $word 4 end]]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                 dict set offenders [$net getName] $net
             }
