@@ -661,14 +661,27 @@ runs e07 and e08.
 - The post-route stage ended in the second iteration of its detailed
   route, 70% through, right after the router's message
   ``[ERROR DRT-1231] Pin g_lane\[3\].u_lane.u_compare.pattern_q\[80\]_reg/SE
-  does not have access point``, with no Tcl error and no line of the
-  stage's retry, which destroys the wires of such a net and routes again
-  (``flow/incremental.tcl``). The first time, the ECO's second pass was
-  routing beside it (18.7 GB each on a 47 GB machine); it was started
-  again from that stage and ended at the same point with the same message
-  while no other route ran. The process ends there, so the retry never
-  runs. This stops ``make signoff`` from a clean checkout. The main build's
-  post-route run r05 read r03's route, which led to no such pin.
+  does not have access point``, with no further line in its log. The first
+  time, the ECO's second pass was routing beside it (18.7 GB each on a
+  47 GB machine); started again from that stage alone, it ended at the same
+  point, and a third time too.
+- The stage's own retry on DRT-1231 (``flow/incremental.tcl``) destroys the
+  wires of each named pin's net and routes again. It looked the pin up
+  with the escapes of its brackets stripped, while the database keeps them
+  (``g_lane\[3\]``), so it found no net and stopped the stage with a Tcl
+  error. OpenROAD writes a script's error to standard output, not to the
+  log, and the stage discarded that output, so the error showed nowhere. A
+  scratch session on cl01's route found the instance under its printed
+  name and not under the stripped one (net ``scan_enable_6_0_80_out``).
+- Commit c512185 looks such names up as printed, without and with the
+  escapes (``find_named``), for the DRT-1231 retry and for the router's
+  DRC report alike, and every OpenROAD session of the flow and the ECO now
+  keeps its standard output beside its log and shows its errors on a
+  failure. A failing script was seen to show its error that way. (Commit
+  6543c3f had first taken the stop for the process ending, and rerun the
+  stage from a wrapper; that wrapper is removed again.)
+- The main build's post-route run r05 read r03's route, which led to no
+  such pin, so the retry had not run there before.
 
 The clean build folder is kept with its route and extraction, so that the
 stage can be run again from there.

@@ -42,11 +42,14 @@ rebuild from a clean checkout, and one own target misses.
   databases rebuilt by one `make signoff` from a clean checkout and every
   own check passing.
 - **Clean checkout**: a fresh clone built every stage to the route, but its
-  post-route stage ends in the detailed router on a pin without an access
-  point (DRT-1231), twice at the same point, so `make signoff` from a
-  clean checkout does not complete (`runs/route.rst`, section 9, run
-  cl01). Its stages up to the tree repeated the main build exactly; its
-  detailed route did not (805,417 um of wire against 805,378 um in r03).
+  post-route stage stopped where the router met a pin without an access
+  point (DRT-1231): the stage's retry looked the pin up without the
+  escapes that the database keeps in its name, found no net, and failed
+  with an error that the discarded standard output hid (`runs/route.rst`,
+  section 9, run cl01). Commit c512185 mends the lookup and keeps each
+  session's output. CLEAN_STATUS Its stages up to the tree repeated the
+  main build exactly; its detailed route did not (805,417 um of wire
+  against 805,378 um in r03).
 - **Own target missed**: the `clk` insertion delay and skew at SS (374.3 ps
   and 93.7 ps on the base, 373.0 ps and 92.6 ps on the tapeout database,
   against 350 and 80 ps), which `signoff` does not measure. The latest
@@ -117,22 +120,26 @@ Closed:
 
 Open:
 - **Clock insertion and skew**: `clk` 374.3 ps and 93.7 ps of skew at SS
-  on f14, against 350 and 80 ps, after three tree structures
-  (`runs/clock_tree.rst`, section 5). FF passes (258.3 and 66.0 ps), and
-  `ctrl_clk` passes at both corners (325.5 and 232.2 ps). The latest pin
-  is a flop behind the new far-load buffers of lane 0 (f14); on f13 it
-  was a reset synchroniser (371.4 ps).
+  on f14 (373.0 and 92.6 ps on e08), against 350 and 80 ps, after three
+  tree structures (`runs/clock_tree.rst`, section 5). FF passes (258.3 and
+  66.0 ps), and `ctrl_clk` passes at both corners (325.5 and 232.2 ps).
+  The latest pin is a flop behind the far-load buffer of lane 0's gate
+  copy (f14), whose path also runs through six balancing delay buffers;
+  on f13 it was a reset synchroniser (371.4 ps). The ECO may only resize
+  clock cells in place, which cannot take 23 ps out of those paths; the
+  balance target of the base flow has to change.
 - **Release 1.0**: not made. It needs both configurations to pass in one
   `make signoff` from a clean checkout, and that stops in the post-route
   stage (below).
 - **Clean checkout** (cl01, `runs/route.rst`, section 9): the post-route
-  stage ends in the detailed router's second iteration right after
-  `DRT-1231` on `g_lane[3].u_lane.u_compare.pattern_q[80]_reg/SE`, with
-  no Tcl error, so the stage's retry on such a pin never runs; it did so
-  twice. The main build's databases were made stage by stage, with stamps
-  brought up to date by hand after edits that left the earlier stages'
-  results unchanged (the route-change retry, the third fix pass and the
-  ECO's third pass run only in their own cases).
+  stage stopped three times on `DRT-1231` at
+  `g_lane[3].u_lane.u_compare.pattern_q[80]_reg/SE`, because its retry
+  stripped the escapes from the name before looking it up; the fix of
+  commit c512185 CLEAN_ITEM The main build's databases were made stage by
+  stage, with stamps brought up to date by hand after edits that left the
+  earlier stages' results unchanged (the route-change retry and its name
+  lookup, the third fix pass and the ECO's third pass run only in their
+  own cases).
 - **Detailed routing does not repeat exactly**: cl01's route stage gave
   805,417 um and 801,807 vias from the same placement, tree and global
   route as r03 (805,378 um, 801,884 vias) on eight threads. The cause was
