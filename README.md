@@ -116,7 +116,7 @@ Closed:
   passes on commit e6a47fd, with the new table, idle-gate and lock-up latch
   cases).
 - CI (`.ci/run`, the test command `make ci`) passes from a fresh clone with
-  an empty HOME in about 6 minutes on commit d6148da, run beside the
+  an empty HOME in about 6 minutes on commits d6148da and 76dbee1, run beside the
   clean-checkout flow cl01.
 
 Open:
