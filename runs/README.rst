@@ -79,6 +79,7 @@ e07    0078702  ECO          4, two passes   +19.7   0       +6.1    0         0
 cl01   d34b759  clean flow   4, to post-rt   --      --      --      0         0      68,011      route.rst
 e08    a30c28c  ECO          4, third pass   +19.7   0       +6.1    0         0      70,071      eco.rst
 soe03  a30c28c  ECO sign-off 4, on e08       --      --      --      --        pass   70,071      eco.rst
+cl02   c512185  clean flow   4, post-route   --      --      --      0         712    --          route.rst
 rel01  3fef299  release      4, on f14       +16.8   0       +0.7    --        pass   69,859      signoff.rst
 rel02  3fef299  release      4, on e08       +15.8   0       +6.1    --        pass   70,071      signoff.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
@@ -121,7 +122,9 @@ the third pass on e07's second (eco.rst, sections 9 and 10); their hold
 is at the tapeout's 10 ps uncertainty and their figures are the ECO's own
 timing of the finished database. cl01 is the flow of a clean checkout
 from synthesis, stopped in the post-route stage's detailed route
-(route.rst, section 9). soe03 is the sign-off run of e08 (eco.rst,
+(route.rst, section 9); cl02 is its post-route stage again with the
+retry's name lookup mended, whose route stood at 712 violations after 20
+iterations and had not ended when recorded. soe03 is the sign-off run of e08 (eco.rst,
 section 11). rel01 and rel02 are the ``--release`` runs of both
 configurations on f14 and e08 (signoff.rst, section 12). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and

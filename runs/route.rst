@@ -682,6 +682,15 @@ runs e07 and e08.
   stage from a wrapper; that wrapper is removed again.)
 - The main build's post-route run r05 read r03's route, which led to no
   such pin, so the retry had not run there before.
+- cl01 was started again from the post-route stage on commit c512185. The
+  router met the same pin at the same point (17:27 UTC, second iteration),
+  the retry found its net and routed again, and that route went past the
+  point of the earlier stops. Its violation count then fell from 15,695 to
+  712 by the twelfth iteration and stayed at 712 through the twentieth,
+  the last that the route of changes allows (18:00 UTC). The stage's next
+  steps, a retry on the reported nets with new guides and then a route of
+  every net, had not ended when this record was written; the stage has not
+  yet written a database.
 
 The clean build folder is kept with its route and extraction, so that the
 stage can be run again from there.

@@ -47,8 +47,10 @@ rebuild from a clean checkout, and one own target misses.
   escapes that the database keeps in its name, found no net, and failed
   with an error that the discarded standard output hid (`runs/route.rst`,
   section 9, run cl01). Commit c512185 mends the lookup and keeps each
-  session's output; a clean checkout has not yet been seen through the
-  post-route stage with it. Its stages up to the tree repeated the
+  session's output. Started again on it, cl01's retry found the net and
+  routed again past the old stop, but that route held 712 violations
+  from its twelfth to its twentieth iteration, and the stage had not
+  ended when this was written. Its stages up to the tree repeated the
   main build exactly; its detailed route did not (805,417 um of wire
   against 805,378 um in r03).
 - **Own target missed**: the `clk` insertion delay and skew at SS (374.3 ps
@@ -136,8 +138,8 @@ Open:
   stage stopped three times on `DRT-1231` at
   `g_lane[3].u_lane.u_compare.pattern_q[80]_reg/SE`, because its retry
   stripped the escapes from the name before looking it up; the fix of
-  commit c512185 has not yet been seen to carry a clean checkout
-  through that stage. The main build's databases were made stage by
+  commit c512185 lets the retry run, but its route stalled at 712
+  violations and the stage had not ended when this was written. The main build's databases were made stage by
   stage, with stamps brought up to date by hand after edits that left the
   earlier stages' results unchanged (the route-change retry and its name
   lookup, the third fix pass and the ECO's third pass run only in their
