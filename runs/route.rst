@@ -687,10 +687,15 @@ runs e07 and e08.
   the retry found its net and routed again, and that route went past the
   point of the earlier stops. Its violation count then fell from 15,695 to
   712 by the twelfth iteration and stayed at 712 through the twentieth,
-  the last that the route of changes allows (18:00 UTC). The stage's next
-  steps, a retry on the reported nets with new guides and then a route of
-  every net, had not ended when this record was written; the stage has not
-  yet written a database.
+  the last that the route of changes allows (18:00 UTC). Its 712 were 369
+  LEF rule misses, 285 shorts (``_35488_`` against a slot-gate copy of
+  lane 2 on M2, among others), 56 spacing misses and 2 cut shorts, spread
+  over the die. The first retry, with those nets rerouted on guides kept
+  off the miss's layer within 2 um, ended its 20 iterations at 712 again
+  (18:26 UTC). The second retry's global route, with 5 um kept off, was
+  still removing overflow at 18:57 UTC, half an hour in; a route of every
+  net would come after it. The stage had written no database when this
+  record was written.
 
 The clean build folder is kept with its route and extraction, so that the
 stage can be run again from there.

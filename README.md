@@ -49,8 +49,9 @@ rebuild from a clean checkout, and one own target misses.
   section 9, run cl01). Commit c512185 mends the lookup and keeps each
   session's output. Started again on it, cl01's retry found the net and
   routed again past the old stop, but that route held 712 violations
-  from its twelfth to its twentieth iteration, and the stage had not
-  ended when this was written. Its stages up to the tree repeated the
+  from its twelfth to its twentieth iteration, its first retry on new
+  guides ended at 712 as well, and the stage had not ended when this was
+  written (its second retry's global route, 18:57 UTC). Its stages up to the tree repeated the
   main build exactly; its detailed route did not (805,417 um of wire
   against 805,378 um in r03).
 - **Own target missed**: the `clk` insertion delay and skew at SS (374.3 ps
