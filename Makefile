@@ -175,17 +175,30 @@ own-checks:
 	done; \
 	exit $$status
 
-# Every stage from the RTL to the GDS, the whole sign-off run and the own
-# checks of the base, then the tapeout ECO with its own sign-off run,
-# disturbance check and own checks, and the hand-off views of both. Every part runs even when
-# an earlier one fails, and any failure fails the target.
+# Every stage from the RTL to the GDS, then two branches side by side: the
+# base's sign-off run, own checks and views, and the tapeout ECO with its
+# sign-off run, disturbance check, own checks and views. The ECO's routes
+# take about 20 GB and a sign-off run about 13 GB, so one of each fits the
+# machine together. Each branch writes its output to a file that is shown
+# when the branch ends. Every part runs even when an earlier one fails, and
+# any failure fails the target.
+SIGNOFF_LOGS := build/signoff/logs
 signoff: $(BUILD_DIR)/final.gds runs/layout.png
-	@status=0; \
-	signoff run signoff/pme.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	{ part=0; \
+	  signoff run signoff/pme.toml || part=1; \
+	  $(MAKE) --no-print-directory own-checks || part=1; \
+	  $(MAKE) --no-print-directory $(BUILD_DIR)/views/pme_ff.lib || part=1; \
+	  exit $$part; } > $(SIGNOFF_LOGS)/base.out 2>&1 & base=$$!; \
+	{ part=0; \
+	  $(MAKE) --no-print-directory signoff-eco || part=1; \
+	  $(MAKE) --no-print-directory own-checks-eco || part=1; \
+	  $(MAKE) --no-print-directory $(ECO_DIR)/views/pme_ff.lib || part=1; \
+	  exit $$part; } > $(SIGNOFF_LOGS)/eco.out 2>&1 & eco=$$!; \
+	wait $$base || { status=1; echo "signoff: the base branch failed"; }; \
+	cat $(SIGNOFF_LOGS)/base.out; \
+	wait $$eco || { status=1; echo "signoff: the tapeout branch failed"; }; \
+	cat $(SIGNOFF_LOGS)/eco.out; \
 	exit $$status
 
 .PHONY: early ci ci-function

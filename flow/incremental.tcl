@@ -254,59 +254,20 @@ proc route_changes {label start_state start_pins drc_report} {
     }
 
     # A miss left beside kept wires can be one that the router may not rip
-    # up, such as a short between a kept net and a changed one. The global
+    # up, such as a short between a kept net and a changed one: the global
     # route sees no kept wire, so it can lead a changed net through a region
-    # whose tracks the kept wires fill: in f08 and f09 nearly every M6 track
-    # within 1.5 um of the short carried a kept wire across it, and rerouting
-    # the two shorted nets on their old guides put them back on the same
-    # track (run record of the route, section 8). The nets in the router's
-    # report therefore lose their wires and get new guides from a global
-    # route that has no capacity on the miss's layer within 2 um of it
-    # (5 um in the second retry), while every other net keeps its wires.
+    # whose tracks the kept wires fill (run record of the route, section 8).
+    # Retries that rerouted the offending nets on new guides, with the miss's
+    # layer closed to the global route within 2 um and then 5 um, never
+    # ended clean: f09 and f11 stood at one miss, f10 at 61, cl02 at 712,
+    # and each retry cost half an hour or more. A route of changes that ends
+    # with misses therefore goes straight to a route of every net, which
+    # ended clean in f12 and in every whole route of the flow.
     set violations [drt::detailed_route_num_drvs]
-    for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
-        set report [read [set handle [open $drc_report]]][close $handle]
-        set offenders {}
-        foreach word [regexp -all -inline {net:\S+} $report] {
-            set net [find_named $block Net [string range $word 4 end]]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                dict set offenders [$net getName] $net
-            }
-        }
-        if {![dict size $offenders]} break
-        dict for {name net} $offenders {
-            odb::dbWire_destroy [$net getWire]
-        }
-        set margin [expr {$retry == 1 ? 2.0 : 5.0}]
-        set windows 0
-        foreach {all x0 y0 x1 y1 layer} [regexp -all -inline \
-                {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
-            # A miss on a cut layer closes the metal layers on both sides.
-            set layers $layer
-            if {[regexp {^V(\d)$} $layer -> below]} {
-                set layers [list M$below M[expr {$below + 1}]]
-            }
-            foreach metal $layers {
-                if {![regexp {^M[2-7]$} $metal]} continue
-                set_global_routing_region_adjustment [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
-                    [expr {$x1 + $margin}] [expr {$y1 + $margin}]] -layer $metal -adjustment 1.0
-                incr windows
-            }
-        }
-        lappend figures [format "%-12s %d misses left, wires of their %d nets removed (%s), %d regions closed to the global route within %.0f um" \
-            $label $violations [dict size $offenders] [join [dict keys $offenders] " "] $windows $margin]
-        global_route_keeping_wires $label [file rootname $drc_report]_retry_wires.def \
-            [file rootname $drc_report]_retry_congestion.rpt
-        utl::teeStringBegin
-        detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::route_change_iterations
-        set route_log [utl::teeStringEnd]
-        set violations [drt::detailed_route_num_drvs]
-    }
-    # A miss that the retries leave is drawn again with every other net:
-    # all wires are removed and the whole design is routed from a new
+    # All wires are removed and the whole design is routed from a new
     # global route, as REROUTE_ALL_NETS does.
     if {$violations > 0 && !$::reroute_all_nets} {
-        lappend figures [format "%-12s %d misses left after the retries, every net routed again" $label $violations]
+        lappend figures [format "%-12s %d misses left by the route of changes, every net routed again" $label $violations]
         set ::reroute_all_nets 1
         foreach net [$block getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -138,11 +138,13 @@ lappend figures [report_slack "post repair"]
 # Route the changes
 # ----------------------------------------------------------------------------
 
-# New and resized cells are legalised with every other cell locked, and only
-# the nets they touch are routed again, globally and in detail; every other
-# net keeps its wires and its extraction. A whole new route took about
-# 30 ps of setup and 10 ps of hold back from the repair (run record of the
-# route, section 6).
+# New and resized cells are legalised with every other cell locked. The
+# make target sets REROUTE_ALL_NETS=1, so every net is then routed again,
+# globally and in detail: the route of the changes beside kept wires stalled
+# on the clean checkout's route (run record of the route, section 9). A
+# whole new route took about 30 ps of setup and 10 ps of hold back from the
+# repair (same record, section 6), which the fix passes repair on this
+# stage's own extraction.
 route_changes post $start_state $start_pins $report_dir/post_route_drc.rpt
 
 # The database is written before extraction, which drops the router's

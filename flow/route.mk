@@ -19,11 +19,16 @@ $(BUILD_DIR)/route_spef.stamp: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route_spef.stamp
 	$(call openroad,route_extract,STAGE=route,flow/extract.tcl)
 
+# The post-route repair changes thousands of nets (splits of slow clock
+# nets, repeaters for every slew miss, hold buffers), and its route of the
+# changes beside kept wires stalled at 712 misses on the clean checkout's
+# route (cl02, run record of the route, section 9), so it routes every net
+# again; the fix passes then repair on that route's extraction.
 post-route: $(BUILD_DIR)/post_route.odb
 $(BUILD_DIR)/post_route.stamp: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef FORCE
-	@$(STAMP) $@ $< $(BUILD_DIR)/route.spef flow/post_route.tcl flow/incremental.tcl flow/net_names.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+	@$(STAMP) $@ $< $(BUILD_DIR)/route.spef flow/post_route.tcl flow/incremental.tcl flow/net_names.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) REROUTE_ALL_NETS=1 $(TOOLS)
 $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/post_route.stamp
-	$(call openroad,post_route,,flow/post_route.tcl)
+	$(call openroad,post_route,REROUTE_ALL_NETS=1,flow/post_route.tcl)
 	@cat $(BUILD_DIR)/reports/post_route.txt
 
 # The last repair on the post-route extraction, rerouting only what changed
