@@ -113,18 +113,6 @@ if {$pass == 1} {
 # and f13 buffered nothing.
 if {$pass > 2} {
     lappend figures {*}[buffer_far_clock_loads $clock_far_slew 20 40 BUFx16f_ASAP7_75t_SL $stage]
-    read_extraction
-
-    # The far-load buffers and the route make some chained branches later
-    # than the rest, so the tree's delay chains are judged again after the
-    # last clock edit and before the timing repairs. The third pass alone
-    # reads flow/clock_rebalance.tcl, and only its stamp lists it.
-    source flow/clock_rebalance.tcl
-    set chain_lines [rebalance_delay_chains $stage]
-    lappend figures {*}$chain_lines
-    if {[llength $chain_lines] > 1} {
-        read_extraction
-    }
 }
 
 # The design repair comes first, as in the ECO: a cell swap straight after

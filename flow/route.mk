@@ -53,7 +53,7 @@ $(BUILD_DIR)/fix2.odb: $(BUILD_DIR)/fix2.stamp
 # A third pass on the second's extraction, routing only its changes
 fix3: $(BUILD_DIR)/fix3.odb
 $(BUILD_DIR)/fix3.stamp: $(BUILD_DIR)/fix2.odb FORCE
-	@$(STAMP) $@ $< $(BUILD_DIR)/fix2.spef flow/fix.tcl flow/clock_rebalance.tcl flow/incremental.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+	@$(STAMP) $@ $< $(BUILD_DIR)/fix2.spef flow/fix.tcl flow/incremental.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(BUILD_DIR)/fix3.odb: $(BUILD_DIR)/fix3.stamp
 	$(call openroad,fix3,FIX_PASS=3,flow/fix.tcl)
 	@cat $(BUILD_DIR)/reports/fix3.txt
