@@ -1,5 +1,5 @@
 ..  ---------------------------------------------------------------------------
-..  clock_tree.rst    clock tree runs c03 and c04, lane band trial
+..  clock_tree.rst    clock tree runs c03 to c07, delay chains after routing
 ..  ---------------------------------------------------------------------------
 
 =====================
@@ -141,3 +141,55 @@ nets are routed with double width and spacing, which the estimate does not
 see, so the routed figure is the one that counts. The tree holds 615 leaf
 and middle buffers, 20 lane gate copies beside the four lane gates, 320
 storage gate copies and 394 delay buffers.
+
+6. Delay chains after routing
+=============================
+
+The routed base f14 reads 374.3 ps of ``clk`` insertion and 93.7 ps of
+skew at SS, against 350 and 80 ps. A scratch session on f14 with its
+extraction grouped the sinks by the chain of balancing delay buffers above
+them (``clk_delay_*``, each BUFx4f about 14.5 ps at SS). Every one of the
+570 sinks later than 340 ps lies below one of twelve chains, and the 339
+sinks later than 350 ps below four of them:
+
+==============  =======  =====  ===================  ===============
+Chain (last)    Buffers  Sinks  Arrival at SS        Sinks over 350
+==============  =======  =====  ===================  ===============
+clk_delay_102   7        103    299.2 to 374.3 ps    11
+clk_delay_140   9        726    326.6 to 371.5 ps    31
+clk_delay_174   12       171    362.9 to 370.4 ps    171
+clk_delay_153   13       126    364.6 to 369.5 ps    126
+==============  =======  =====  ===================  ===============
+
+The chains were sized by the tree stage from placement estimates. Chains
+153 and 174 come out late as a whole once routed, and chain 102 carries the
+gate copy ``region5_split2`` of lane 0, whose far loads the third fix pass
+buffered (run record of the route, section 8), so its branch spans 75 ps.
+
+A trial (commit a5b4e6e) shortened the chains in the third fix pass, after
+the far-load buffers: buffers came out of a chain whose sinks were all
+late, and a late load of a chain's last buffer was moved up to an earlier
+buffer's output, down to a target of 340 ps and then 345 ps with no sink
+brought before 270 ps. Run on f12's database as the pass does, up to its
+route, it gave:
+
+.. code-block:: text
+
+   fix3         delay chain clk_delay_140 (9 buffers, 726 sinks at 328.7 to 365.5 ps): 2 removed (clk_delay_133 clk_delay_134), about 28.7 ps earlier
+   fix3         delay chain clk_delay_153 (13 buffers, 126 sinks at 366.7 to 371.6 ps): 2 removed (clk_delay_142 clk_delay_143), about 28.9 ps earlier
+   fix3         delay chain clk_delay_174 (12 buffers, 171 sinks at 363.3 to 370.6 ps): 2 removed (clk_delay_164 clk_delay_165), about 28.8 ps earlier
+   fix3 repair  ss  setup wns     -9.7  tns     -239.2  hold wns     25.4  tns        0.0
+
+Two findings took the trial out of the flow again (commit 3a952b0):
+
+- Chain 140 clocks the ``rec_tdata`` registers. Their paths from the
+  ``rec_tready`` input, whose budget follows a lane register's clock, lost
+  28.7 ps with the chain, and the setup repair left them at -9.7 ps. The
+  figure was the same at both targets.
+- The far-load buffers' new nets are timed from placement in that pass, so
+  the session read chain 102's latest sink at 344.7 ps where the routed f14
+  has 374.3 ps, and the trial left that chain alone at the 345 ps target.
+
+Shortening a chain therefore has to be bounded by the setup slack into its
+sinks, and the branch behind the far-load buffers has to be judged on its
+routed wires, which puts the balance after the fix pass's own route.
