@@ -193,3 +193,26 @@ Two findings took the trial out of the flow again (commit 3a952b0):
 Shortening a chain therefore has to be bounded by the setup slack into its
 sinks, and the branch behind the far-load buffers has to be judged on its
 routed wires, which puts the balance after the fix pass's own route.
+
+A second trial bounded each shortening by the worst setup slack at SS into
+the sinks that it moves, less the fix passes' setup margin of 12 ps, and
+ran on f14's routed third pass (``fix3.odb`` with its extraction), where
+the far-load buffers have wires. It shortened eleven chains and left chain
+140 alone, whose sinks had 7.4 ps of room:
+
+.. code-block:: text
+
+   rebalance clk_delay_140 load clk_free_6: 371.5 to 326.6 ps, setup room 7.4 ps, skip 0
+   rebalance clk_delay_153 load u_clocks.g_lane_gate\[3\].u_lane_gate.u_cell_region6: 369.5 to 364.6 ps, setup room 164.1 ps, skip 2
+   fix4 before  ss  setup wns     19.4  tns        0.0  hold wns     21.9  tns        0.0
+   fix4 before  ff  setup wns    192.4  tns        0.0  hold wns      0.7  tns        0.0
+   fix4 repair  ss  setup wns     19.4  tns        0.0  hold wns     24.5  tns        0.0
+   fix4 repair  ff  setup wns    192.4  tns        0.0  hold wns      8.4  tns        0.0
+
+Setup kept its slack and the hold repair took FF from -15.6 ps after the
+shortening to +8.4 ps, but ``clk`` still ended at 371.5 ps in chain 140
+(placement estimates for the changed nets, no route). Closing the tree
+this way needs a pass of its own after the third fix pass, routed and
+extracted before the final stage, and chain 140 needs its ``rec_tdata``
+branch held back by local delay while the rest of the chain comes in. That
+pass has not been built or routed.
