@@ -13,6 +13,17 @@ odb   = "build/pme_eco/final.odb"
 gds   = "build/pme_eco/final.gds"
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# An idle lane's clock must stop, which no port shows, so this bench counts
+# edges at the lane gate cells around the testbench's own cases.
+[[extra_bench]]
+top      = "pme_gate_tb"
+files    = ["tb/pme_tb.sv", "tb/pme_gate_tb.sv"]
+plusargs = ["+test=load_busy", "+test=directed"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
