@@ -156,21 +156,21 @@ Open:
 - The placed count is 59,013 (69,859 after the fix stages) against a
   planned 50,000, with four lanes kept.
 - The control port takes 4,344 cells against 2,500 planned.
-- Mutants: the default draw catches 29 of 30, and 18 of 20 in control
-  logic (`signoff run signoff/pme.toml --only lock,design,bench,coverage,mutants`
-  on commit 3a952b0). The survivor of the 30 is mutant 15, which holds
-  `table_gate` at 1 in lane 1's clock enable (`rtl/pme.sv`, line 116) and
-  so keeps that lane's clock gate open. It changes power only, and the
-  testbench may not name a net inside the design, so only `check-xprop`
-  fails on it. The extra bench `pme_gate_tb` (`tb/pme_gate_tb.sv`) runs
-  the testbench's `load_busy` and `directed` cases and fails on any edge
-  of a lane clock, counted at the kit's gate cell, after a STATUS read has
-  shown that lane idle. With it added to the sign-off configuration as an
-  extra bench, the same run on commit 5561aa7 catches mutant 15 in
-  `load_busy`, 30 of 30 in all and 18 of 20 in control logic. That entry
-  is not yet in `signoff/pme.toml`, and an extra bench does not count at
-  a release. Two mutants change no output, for the reasons given in the
-  design specification, sections 2.2 and 2.3.
+- Mutants: the testbench alone catches 29 of 30 of the default draw, and
+  18 of 20 in control logic, which is what counts at a release. The
+  survivor of the 30 is mutant 15, which holds `table_gate` at 1 in lane
+  1's clock enable (`rtl/pme.sv`, line 116) and so keeps that lane's clock
+  gate open. It changes power only, and the testbench may not name a net
+  inside the design. The extra bench `pme_gate_tb` (`tb/pme_gate_tb.sv`),
+  now listed in both sign-off configurations, runs the testbench's
+  `load_busy` and `directed` cases and fails on any edge of a lane clock,
+  counted at the kit's gate cell, after a STATUS read has shown that lane
+  idle. With it the draw is caught 30 of 30, and 18 of 20 in control logic
+  (run mx01, `--only lock,design,bench,coverage,mutants`, commit ae0f3e3).
+  Its idle windows open a few cycles after the lane goes idle, so a gate
+  held open a few cycles too long would pass. Two control mutants change no
+  output, for the reasons given in the design specification, sections 2.2
+  and 2.3.
 - A further M5 strap pair at each row end by a macro was modelled to lower
   the drop by about a third; it has not been built.
 - The cause of the M6 short inside the detailed router was not found: the
@@ -272,7 +272,7 @@ are not committed. The base's set was written on commit 3cdcc6e's flow and the t
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronisers behind wrappers |
-| `tb/` | the self-checking testbench `pme_tb`, twelve runs |
+| `tb/` | the self-checking testbench `pme_tb`, twelve runs, and the extra bench `pme_gate_tb` that checks idle lane clocks |
 | `model/` | reference model: table builder, scan model, workload, case generator |
 | `tests/` | test inputs written by the model (`python3 model/make_cases.py`), the four-state and scan benches, and the bad inputs of the own checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
