@@ -699,3 +699,41 @@ runs e07 and e08.
 
 The clean build folder is kept with its route and extraction, so that the
 stage can be run again from there.
+
+10. The clean checkout to the GDS (cl03)
+========================================
+
+Two changes of commit fbdee31 let the clean build through. The post-route
+stage now routes every net again after its repair (``REROUTE_ALL_NETS=1``
+in ``flow/route.mk``), since that repair changes some 3,000 nets and its
+route of the changes is what stalled in cl02. And a route of changes that
+ends with misses now goes straight to a route of every net: the two retries
+on new guides had never ended clean (f09, f10, f11, cl02) and cost half an
+hour or more each.
+
+cl03 ran ``make THREADS=8 signoff`` in cl01's folder, whose stages up to
+the route's extraction were current for the new commit (their stamps were
+rebuilt and compared equal), on commit fbdee31 for the post-route stage and
+on commit 3a952b0 from the first fix pass on. The first fix pass had been
+started on commit a5b4e6e and was stopped after five minutes, when the
+delay-chain trial of that commit was taken out again (run record of the
+clock tree, section 6); the two commits differ only in the third pass's
+code, and the stage ran again from its start. Every stage ended clean:
+
+==========  ==============  ==============  =========  ==========  ======  =======
+Stage       Setup SS (ps)   Hold FF (ps)    Slew > 100  DRC        Cells   Wire (um)
+==========  ==============  ==============  =========  ==========  ======  =======
+post-route  -40.2           -0.1            946         0          69,473  811,595
+fix         +20.4           -1.0            79          0          69,831  807,548
+fix2        +16.4           +0.3            421         0          69,875  808,231
+fix3        +17.1           +4.1            32          0          70,031  807,336
+==========  ==============  ==============  =========  ==========  ======  =======
+
+The figures are each stage's own timing on its own extraction, both corners
+in one session. The whole route of the post-route stage took its repair's
++16.3 ps of setup at SS to -40.2 ps, which the first fix pass repaired. The
+third pass buffered the far loads of lane 0's gate copy ``region5_split2``
+as in f14 (127.4 ps on that net here, 180.4 ps there). The final stage's
+timing, one corner and mode a session, reads +15.9 ps of setup at SS and
++4.1 ps of hold at FF in ``func``, against +16.8 and +0.7 ps for f14, with
+70,031 cells against 69,859.
