@@ -181,12 +181,14 @@ own-checks:
 # take about 20 GB and a sign-off run about 13 GB, so one of each fits the
 # machine together. Each branch writes its output to a file that is shown
 # when the branch ends. Every part runs even when an earlier one fails, and
-# any failure fails the target.
-SIGNOFF_LOGS := build/signoff/logs
+# any failure fails the target. SIGNOFF_FLAGS=--record writes both runs'
+# figures to runs/signoff.csv.
+SIGNOFF_LOGS  := build/signoff/logs
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/final.gds runs/layout.png
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	{ part=0; \
-	  signoff run signoff/pme.toml || part=1; \
+	  signoff run signoff/pme.toml $(SIGNOFF_FLAGS) || part=1; \
 	  $(MAKE) --no-print-directory own-checks || part=1; \
 	  $(MAKE) --no-print-directory $(BUILD_DIR)/views/pme_ff.lib || part=1; \
 	  exit $$part; } > $(SIGNOFF_LOGS)/base.out 2>&1 & base=$$!; \

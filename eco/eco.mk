@@ -99,7 +99,7 @@ $(ECO_DIR)/reports/after.txt: $(ECO_DIR)/final.odb eco/timing.tcl eco/tapeout.sd
 # the sign-off run is kept when the disturbance check fails.
 signoff-eco: $(ECO_DIR)/final.gds
 	@status=0; \
-	signoff run signoff/pme_eco.toml --out build/signoff/eco || status=1; \
+	signoff run signoff/pme_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	$(MAKE) --no-print-directory check-eco-disturbance || status=1; \
 	exit $$status
 

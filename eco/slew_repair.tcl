@@ -23,7 +23,10 @@
 #   halfway between the driver and the centre of its loads, as strong as a
 #   buffer that drives it and a BUFx6f at least. Where that point lies on a
 #   macro, the buffer goes to the macro's edge on the driver's side, and
-#   drives the wire across it.
+#   drives the wire across it as a BUFx16f at least. In cl03 a BUFx6f there
+#   stood beside its driver at a candidate table's west edge, each of the
+#   three passes added another beside it, and the net across the macro
+#   read 121.6, 104.3 and 124.9 ps after the passes' routes.
 #
 # The result is judged on the next extraction (a second pass of the ECO).
 # A stronger driver loads the net ahead of it, so the search repeats up to
@@ -48,6 +51,11 @@ proc slew_of_net {net} {
         }
     }
     return [list $worst $driver $loads]
+}
+
+proc slew_drive {master} {
+    if {[regexp {^BUFx(\d+)} $master -> drive]} { return $drive }
+    return 0
 }
 
 # The buffer for a net: as strong as a buffer that drives it, a BUFx6f at least
@@ -83,14 +91,15 @@ proc on_macro {boxes x y} {
 }
 
 # The buffer's place: the midpoint, or the nearest point off the macros on
-# the way back to the driver
+# the way back to the driver. The third value tells whether a macro lies
+# between the buffer and the loads.
 proc slew_buffer_place {boxes dx dy cx cy} {
     for {set t 0.5} {$t > 0.0} {set t [expr {$t - 0.01}]} {
         set x [expr {$dx + $t * ($cx - $dx)}]
         set y [expr {$dy + $t * ($cy - $dy)}]
-        if {![on_macro $boxes $x $y]} { return [list $x $y] }
+        if {![on_macro $boxes $x $y]} { return [list $x $y [expr {$t < 0.5}]] }
     }
-    return [list $dx $dy]
+    return [list $dx $dy 1]
 }
 
 proc repair_extracted_slew {target near passes label} {
@@ -148,10 +157,10 @@ proc repair_extracted_slew {target near passes label} {
                 continue
             }
 
-            lassign [slew_buffer_place $boxes $dx $dy $cx $cy] bx by
+            lassign [slew_buffer_place $boxes $dx $dy $cx $cy] bx by across
             set driver_pin [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
             set slack [get_property $driver_pin slack_max]
-            set buffer_cell [slew_buffer_for $master]
+            set buffer_cell [slew_buffer_for [expr {$across && [slew_drive $master] < 16 ? "BUFx16f" : $master}]]
             incr count
             set name "slew_repair${label}_$count"
             insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $pins \
