@@ -569,3 +569,40 @@ Added / resized / moved             --                212 / 40 / 14     3% (2,09
 
 The base's hold and transition rows are at the tapeout limits, which the
 base is not held to; at its own limits it passes (so09).
+
+12. The clean checkout's ECO (cl03)
+===================================
+
+The clean checkout cl03 (run record of the route, section 10) ran the ECO
+on its own base within ``make signoff``, beside the base's sign-off run.
+Its three passes repaired and routed clean, and the run ``signoff run
+signoff/pme_eco.toml`` failed on one check:
+
+.. code-block:: text
+
+   eco          slew repair over 95 ps: 38 drivers resized, 131 buffers, 0 nets left
+   eco2 start   slew over limit    10  worst  121.6 ps  capacitance 0  fanout 0
+   eco3 start   slew over limit     6  worst  104.3 ps  capacitance 0  fanout 0
+   FAIL  electrical   13 of 19 items passed, 144 s
+   slew/func/SS | 5 pins over; worst _54103_/A 0.1249 ns (at most 0.1), _54074_/A1 0.1241 ns (at most 0.1)
+   SIGNOFF FAIL pme_eco (not signed off): 28 passed; failed: electrical
+
+The five pins are the loads of one net (``net38509`` of the base), whose
+driver ``wire38519``, a BUFx6f at (130.5, 141.8) um, stands at the west
+edge of lane 0's candidate table while its loads lie east of it at
+x = 153 um. The halfway point falls on the macro, so the repair put its
+buffer at the macro's edge on the driver's side, beside the driver, and
+each later pass did the same with a further BUFx6f at (131.8, 140.1) and
+(131.6, 139.5) um. The wire across the macro thus stayed on a BUFx6f, and
+the net read 121.6, 104.3 and 124.9 ps after the three routes. Every other
+check of the run passed, among them ``frozen``, ``slack`` (setup +20.9 ps
+at SS, hold +6.1 ps at FF with 10 ps of uncertainty), ``ir`` (2.39%) and
+``record``.
+
+Commit c35dc0b makes a buffer that drives a wire across a macro a BUFx16f
+at least, and cl03 ran ``make signoff`` again on it (cl03b), which repeats
+the ECO from its first pass on the same base.
+
+The disturbance of the failed run was 189 cells added, 40 resized and 13
+moved, 0.33% of the base's 70,031; its hold buffers were 0 in the loop,
+12 in the crossbar and 23 elsewhere.
