@@ -737,3 +737,25 @@ as in f14 (127.4 ps on that net here, 180.4 ps there). The final stage's
 timing, one corner and mode a session, reads +15.9 ps of setup at SS and
 +4.1 ps of hold at FF in ``func``, against +16.8 and +0.7 ps for f14, with
 70,031 cells against 69,859.
+
+The base's whole sign-off run within that ``make signoff`` gave
+``SIGNOFF PASS pme: 28 passed`` (``lock`` not applicable, since the clean
+folder has no lock to compare with), its ``record`` check finding every
+main figure within 2% of ``runs/signoff.csv``. The own checks passed
+except the clock tree at SS:
+
+.. code-block:: text
+
+   setup/func/SS  0.023415 ns (at least 0), rec_tready to rec_tdata[4]_reg/D
+   hold/func/FF   0.004096 ns (at least 0), g_lane[0].u_lane.u_compare.byte_equal_q[17]_reg/QN to g_lane[0].u_lane.u_compare.length_mask_q[30]_reg/SI
+   slew/func/SS   0 pins over; worst _71713_/A 0.1203 ns (at most 0.15)
+   slew/func/TT   46.156 ps (at most 60), g_lane[3].u_lane.u_compare.pattern_q[5]_reg/CLK; 0 of 11657 pins over
+   drop/VSS       2.3943 % (at most 3), 16.8 mV at clk_delay_134 (251.802, 62.1)
+   FIGURE clk_insertion_ps_ss 370.2
+   FIGURE clk_skew_ps_ss 90.0
+   FAIL check-clock-tree ss
+
+The tapeout branch of the same run failed on five pins over 100 ps (ECO
+record, section 12), so ``make signoff`` ran again on commit c35dc0b
+(cl03b), with ``SIGNOFF_FLAGS=--record``: every base stage was current, so
+it repeated the base's sign-off run and the whole ECO.
