@@ -82,6 +82,16 @@ soe03  a30c28c  ECO sign-off 4, on e08       --      --      --      --        p
 cl02   c512185  clean flow   4, post-route   --      --      --      0         712    --          route.rst
 rel01  3fef299  release      4, on f14       +16.8   0       +0.7    --        pass   69,859      signoff.rst
 rel02  3fef299  release      4, on e08       +15.8   0       +6.1    --        pass   70,071      signoff.rst
+tr01   a5b4e6e  trial fix3   4, chains 340   -9.7    -239.2  +8.1    --        --     --          clock_tree.rst
+tr02   a5b4e6e  trial fix3   4, chains 345   -9.7    -239.2  +8.1    --        --     --          clock_tree.rst
+tr03   4a12898  trial fix4   4, setup-bound  +19.4   0       +8.4    --        --     --          clock_tree.rst
+cl03   fbdee31  clean flow   4, post-route   -40.2   -138.0  -0.1    0         0      69,473      route.rst
+cl03   3a952b0  clean flow   4, fix          +20.4   0       -1.0    0         0      69,831      route.rst
+cl03   3a952b0  clean flow   4, fix2         +16.4   0       +0.3    0         0      69,875      route.rst
+cl03   3a952b0  clean flow   4, fix3, final  +15.9   0       +4.1    0         0      70,031      route.rst
+soc01  3a952b0  sign-off     4, on cl03      +23.4   0       +4.1    --        pass   70,031      route.rst
+soce1  3a952b0  ECO sign-off 4, on cl03      +20.9   0       +6.1    --        pass   70,220      eco.rst
+mx01   ae0f3e3  mutants      4, extra bench  --      --      --      --        --     --          README
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -126,6 +136,15 @@ from synthesis, stopped in the post-route stage's detailed route
 retry's name lookup mended, whose route stood at 712 violations after 20
 iterations and had not ended when recorded. soe03 is the sign-off run of e08 (eco.rst,
 section 11). rel01 and rel02 are the ``--release`` runs of both
-configurations on f14 and e08 (signoff.rst, section 12). sc07 flushed all eight chains of r02 with
+configurations on f14 and e08 (signoff.rst, section 12). tr01 and tr02
+ran the third fix pass of commit a5b4e6e on f12's database up to its
+route, with the delay chains shortened to 340 and 345 ps; tr03 shortened
+them as far as the setup slack into their sinks allowed, on f14's third
+pass, without a route and with a script that was not committed (clock_tree.rst, section 6). The cl03 rows are the
+clean checkout's stages, each with its own timing, and the last the final
+stage's (route.rst, section 10). soc01 passed; soce1 failed its
+``electrical`` check on five pins over 100 ps (eco.rst, section 12). mx01
+ran ``--only lock,design,bench,coverage,mutants`` with the extra bench and
+caught 30 of 30 mutants. sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.
