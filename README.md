@@ -20,47 +20,36 @@ and `integration.rst`.
 
 ## Status
 
-Both configurations pass their whole sign-off runs on the databases of
-this build, and release 1.0 has **not** been made: the flow does not yet
-rebuild from a clean checkout, and one own target misses.
+The base database now rebuilds from a clean checkout and signs off there;
+the tapeout ECO on it is running again after a repair fix, and release 1.0
+has **not** been made.
 
-- The **base database** (fix run f14) gives SIGNOFF PASS in the whole
-  `signoff run signoff/pme.toml` (so09, 28 checks passed). Setup is met by
-  +16.8 ps at SS, hold by +0.7 ps at FF, the worst transition is 123.5 ps,
-  and routing, DRC, LVS, clock pin slew and IR drop pass.
-- The **tapeout database** (ECO run e08, three passes on f14) gives
-  SIGNOFF PASS in the whole `signoff run signoff/pme_eco.toml` (soe03, 29
-  checks passed, with `--record`). At the tapeout limits, hold is met by
-  +6.1 ps at FF with 10 ps of uncertainty, setup by +15.8 ps at SS, and no
-  pin is over 100 ps (worst 95.0 ps at SS); the `frozen` check against
-  the base, equivalence, routing, DRC, LVS and IR (2.41%) pass. The ECO
-  added, resized or moved 252 of the base's 69,859 cells (0.36%).
-- **Release bars**: `signoff run ... --release` gives SIGNOFF PASS for
-  both on these databases (rel01 on the base, 29 checks; rel02 on the
-  tapeout database, 30 checks; commit 3fef299), with `record` equal to
-  `runs/signoff.csv`. This is not release 1.0, which also needs both
-  databases rebuilt by one `make signoff` from a clean checkout and every
-  own check passing.
-- **Clean checkout**: a fresh clone built every stage to the route, but its
-  post-route stage stopped where the router met a pin without an access
-  point (DRT-1231): the stage's retry looked the pin up without the
-  escapes that the database keeps in its name, found no net, and failed
-  with an error that the discarded standard output hid (`runs/route.rst`,
-  section 9, run cl01). Commit c512185 mends the lookup and keeps each
-  session's output. Started again on it, cl01's retry found the net and
-  routed again past the old stop, but that route held 712 violations
-  from its twelfth to its twentieth iteration, its first retry on new
-  guides ended at 712 as well, and the stage had not ended when this was
-  written (its second retry's global route, 18:57 UTC). Its stages up to the tree repeated the
-  main build exactly; its detailed route did not (805,417 um of wire
-  against 805,378 um in r03).
-- **Own target missed**: the `clk` insertion delay and skew at SS (374.3 ps
-  and 93.7 ps on the base, 373.0 ps and 92.6 ps on the tapeout database,
-  against 350 and 80 ps), which `signoff` does not measure. The latest
-  sinks are compare-unit registers of lanes 0 and 3; the latest path runs
-  through six balancing delay buffers ahead of its lane gate copy. 339 of
-  the 11,317 `clk` sinks are over 350 ps at SS on f14 (a reading of the
-  own check's SS extraction).
+- **Clean checkout, base** (cl03, `runs/route.rst`, section 10): a fresh
+  clone ran `make signoff` through every stage to the GDS. The post-route
+  stage now routes every net again (commit fbdee31), since its route of
+  the changes had stalled at 712 violations in cl02. Every stage ended
+  with no violation, and the base's whole sign-off run gave **SIGNOFF
+  PASS** twice on that database: soc01 (commit 3a952b0) and soc02 (commit
+  c35dc0b, with `--record`, 27 checks passed; `lock` is not applicable in
+  a folder without the lock). Setup is met by +23.4 ps at SS, hold by
+  +4.1 ps at FF, the worst transition is 120.3 ps, the clock pins reach
+  46.2 ps at TT and the static drop 2.39%.
+- **Clean checkout, tapeout**: the ECO in cl03 failed its sign-off run
+  (soce1) on five pins over 100 ps, all loads of one net whose repair
+  buffers stood beside its driver at a candidate table's edge
+  (`runs/eco.rst`, section 12). Commit c35dc0b makes such a buffer a
+  BUFx16f, and `make signoff` is running again on it (cl03b).
+- **Main build**: the base f14 (so09) and the tapeout database e08 (soe03)
+  of the earlier sessions both gave SIGNOFF PASS and pass the release
+  bars (rel01, rel02, commit 3fef299). They were built stage by stage and
+  are superseded by the clean checkout's databases once those pass.
+- **Own target missed**: the `clk` insertion delay and skew at SS (370.2
+  and 90.0 ps on cl03's base, 374.3 and 93.7 ps on f14, against 350 and
+  80 ps), which `signoff` does not measure. Every late sink lies below
+  one of the tree's chains of balancing delay buffers; shortening them
+  after the last clock edit cost setup at the `rec_tdata` registers or,
+  bounded by setup slack, left one branch at 371.5 ps
+  (`runs/clock_tree.rst`, section 6).
 
 The ECO's transition repair (`eco/slew_repair.tcl`) reads the slews of the
 extraction rather than the design repair's placement estimate, buffers long
