@@ -37,7 +37,7 @@ define eco_timing
 endef
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/before.txt $(ECO_DIR)/reports/after.txt
-	@cat $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/reports/eco2.txt $(ECO_DIR)/reports/eco3.txt \
+	@cat $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/reports/eco2.txt $(ECO_DIR)/reports/eco3.txt $(ECO_DIR)/reports/eco4.txt \
 	    $(ECO_DIR)/reports/before.txt \
 	    $(ECO_DIR)/reports/after.txt
 
@@ -67,12 +67,21 @@ $(ECO_DIR)/pass2.odb: $(ECO_DIR)/route2.odb eco/finish.tcl
 $(ECO_DIR)/route3.odb: $(ECO_DIR)/pass2.odb eco/eco.tcl eco/slew_repair.tcl
 	$(call eco_openroad,eco3,ECO_PASS=3,eco/eco.tcl)
 
+# A fourth pass, which routes only where the third left a net over the
+# target: in cl03 the third pass's route left one net at 124.9 ps, and the
+# run's sign-off failed on it. With nothing to mend it costs an extraction.
+$(ECO_DIR)/pass3.odb: $(ECO_DIR)/route3.odb eco/finish.tcl
+	$(call eco_openroad,finish_pass3,FINISH_IN=route3 FINISH_OUT=pass3,eco/finish.tcl)
+
+$(ECO_DIR)/route4.odb: $(ECO_DIR)/pass3.odb eco/eco.tcl eco/slew_repair.tcl
+	$(call eco_openroad,eco4,ECO_PASS=4,eco/eco.tcl)
+
 # ----------------------------------------------------------------------------
 # Fill, extraction and GDS
 # ----------------------------------------------------------------------------
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/route3.odb eco/finish.tcl
-	$(call eco_openroad,finish,FINISH_IN=route3 FINISH_OUT=final,eco/finish.tcl)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/route4.odb eco/finish.tcl
+	$(call eco_openroad,finish,FINISH_IN=route4 FINISH_OUT=final,eco/finish.tcl)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 	$(KLAYOUT) -rd views=$(ECO_DIR)/final.views -rd in_def=$(ECO_DIR)/final.def -rd out_gds=$@ -rd top=pme \

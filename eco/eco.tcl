@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Pass 1 reads the routed base and its extraction and makes the whole repair.
-# Each later pass (ECO_PASS=2, 3) reads the previous pass's finished database
+# Each later pass (ECO_PASS=2 to 4) reads the previous pass's finished database
 # and its own extraction, and mends what still breaks the transition limit
 # there, since an edited net can be judged only on its new wires, and the
 # router redraws some neighbours of the nets it reroutes
