@@ -92,6 +92,9 @@ cl03   3a952b0  clean flow   4, fix3, final  +15.9   0       +4.1    0         0
 soc01  3a952b0  sign-off     4, on cl03      +23.4   0       +4.1    --        pass   70,031      route.rst
 soce1  3a952b0  ECO sign-off 4, on cl03      +20.9   0       +6.1    --        pass   70,220      eco.rst
 mx01   ae0f3e3  mutants      4, extra bench  --      --      --      --        --     --          README
+soc02  c35dc0b  sign-off     4, on cl03      +23.4   0       +4.1    --        pass   70,031      eco.rst
+cl03b  c35dc0b  ECO          4, on cl03      --      --      --      --        --     --          eco.rst
+tr04   d1de7fe  trial slew   4, on cl04 rt   --      --      --      --        --     --          eco.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -145,6 +148,9 @@ clean checkout's stages, each with its own timing, and the last the final
 stage's (route.rst, section 10). soc01 passed; soce1 failed its
 ``electrical`` check on five pins over 100 ps (eco.rst, section 12). mx01
 ran ``--only lock,design,bench,coverage,mutants`` with the extra bench and
-caught 30 of 30 mutants. sc07 flushed all eight chains of r02 with
+caught 30 of 30 mutants. soc02 is the base's sign-off run of cl03b,
+recorded, and cl03b its ECO, ended in its second pass by the machine's
+shutdown (eco.rst, section 12). tr04 is the dry trial of the repair on the
+routed wire, on cl04's route-stage database (eco.rst, section 13). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

@@ -606,3 +606,50 @@ the ECO from its first pass on the same base.
 The disturbance of the failed run was 189 cells added, 40 resized and 13
 moved, 0.33% of the base's 70,031; its hold buffers were 0 in the loop,
 12 in the crossbar and 23 elsewhere.
+
+The rerun cl03b (commit c35dc0b) repeated the base's sign-off run (soc02,
+SIGNOFF PASS, 27 checks passed, ``lock`` not applicable in that folder,
+with ``--record``) and the ECO's first pass, which gave the buffer across
+lane 0's candidate table a BUFx16f. Its second pass still read that net at
+110.0 ps behind the BUFx16f (``slew_repaireco_123_net40061``), and put a
+further BUFx16f beside it. The machine was then shut down, which ended the
+run in its second pass: no tapeout database or sign-off run of cl03b
+exists, and its build folder was lost with the machine.
+
+13. Buffers on the routed wire (commit d1de7fe)
+===============================================
+
+A stronger buffer at the driver's end did not mend the net across the
+candidate table, so the wire itself, not its driver, sets the slew. Lane
+0's candidate table stands from x = 133.3 to 150.0 um and from y = 108.8
+to 192.8 um; the driver stood at its west edge at y = 141.8 um and the
+loads east of it at y = 116 to 128 um. The macro blocks M1 to M4, so a
+wire at the loads' height either climbs to M6 over the macro or goes round
+its south end; the repair placed its buffer by the straight line, which
+knows neither.
+
+The repair now reads the net's routed wire with the wire decoder
+(``dbWire getShape`` crashes when called from Tcl in this OpenROAD), builds
+the wire's graph (a node at each point, a via joining layers at one point,
+and T-junctions joined to the segment they lie on), finds the farthest load
+along it, and puts the buffer halfway along that path, at the nearest
+sample of the path (every 0.5 um) off the macros. It does so where the
+straight halfway point lies on a macro, where the wire is longer than 1.5
+times the straight distance plus 5 um, or where the net's driver is already
+a repair buffer of an earlier pass; every other net keeps the straight
+rule. The driver and loads are taken at their pins' shapes rather than
+their cells' centres, since a macro's pins lie at its edge. The BUFx16f
+rule for a buffer that drives a wire across a macro stays.
+
+A fourth pass now follows the third. It reads the third pass's own
+extraction and routes only where a net is still over 95 ps; with nothing to
+mend it costs one extraction (``finish_pass3``) and one timing session.
+
+A dry trial (``repair_extracted_slew`` with the tapeout's 95 ps target, one
+pass, no route) on cl04's route-stage database and its extraction, before
+its post-route repair, placed 508 of its 753 buffers on the routed wire and
+245 by the straight line, and resized 72 drivers, in 36 s. On that
+database, 3,884 signal nets have their straight halfway point on a macro;
+the trial read all their wires in 6.7 s. For example ``net25892`` runs
+141.5 um of wire for 95.9 um of straight distance, round lane 1's candidate
+table, and its buffer went to (188.7, 177.9) um, the table's east edge.
