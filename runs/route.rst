@@ -759,3 +759,31 @@ The tapeout branch of the same run failed on five pins over 100 ps (ECO
 record, section 12), so ``make signoff`` ran again on commit c35dc0b
 (cl03b), with ``SIGNOFF_FLAGS=--record``: every base stage was current, so
 it repeated the base's sign-off run and the whole ECO.
+
+11. The clean checkout on a new machine (cl04)
+==============================================
+
+The machine was replaced between sessions and its build folders were lost,
+cl03's among them. cl04 is a fresh clone of commit 34fd2f0 built with
+``make THREADS=8 build/pme/final.gds runs/layout.png``; the base flow's
+files of that commit are those of cl03's (commit 3a952b0). The route did
+not repeat cl03's exactly (805,399 um and 801,814 vias against cl03's
+805,417 um and 801,807 of cl01), and the stages' own figures, both corners
+in one session, were:
+
+==========  ==============  ==============  ==========  ======  =======
+Stage       Setup SS (ps)   Hold FF (ps)    DRC         Cells   Wire (um)
+==========  ==============  ==============  ==========  ======  =======
+route       --              --              0           68,011  805,399
+post-route  -43.8           -29.7           0           69,503  811,424
+fix         +8.5            -3.0            0           69,875  807,562
+fix2        +9.9            +4.2            0           69,905  808,393
+==========  ==============  ==============  ==========  ======  =======
+
+The route stage's global route read -42.3 ps of setup at SS and -58.0 ps
+of hold at SS before its repair (30.1 minutes); its detailed route took
+28.2 minutes and 18.0 GB. The post-route stage's whole route took its
+repair's +13.1 ps at SS to -43.8 ps, and its hold at FF from +8.0 to
+-29.7 ps (cl03: -0.1 ps); the first fix pass repaired both. The third fix
+pass's route of its changes stalled at 113 violations for 20 iterations
+and went on to a route of every net, as commit fbdee31 provides.

@@ -20,44 +20,50 @@ and `integration.rst`.
 
 ## Status
 
-The base database now rebuilds from a clean checkout and signs off there;
-the tapeout ECO on it is running again after a repair fix, and release 1.0
-has **not** been made.
+Release 1.0 has **not** been made yet. The build machine was replaced
+between sessions and every build folder was lost with it, so a fresh
+clone is running the whole flow again (cl04), from synthesis through the
+base's sign-off, the tapeout ECO and its sign-off, in one `make signoff`.
 
-- **Clean checkout, base** (cl03, `runs/route.rst`, section 10): a fresh
-  clone ran `make signoff` through every stage to the GDS. The post-route
-  stage now routes every net again (commit fbdee31), since its route of
-  the changes had stalled at 712 violations in cl02. Every stage ended
-  with no violation, and the base's whole sign-off run gave **SIGNOFF
-  PASS** twice on that database: soc01 (commit 3a952b0) and soc02 (commit
-  c35dc0b, with `--record`, 27 checks passed; `lock` is not applicable in
-  a folder without the lock). Setup is met by +23.4 ps at SS, hold by
-  +4.1 ps at FF, the worst transition is 120.3 ps, the clock pins reach
-  46.2 ps at TT and the static drop 2.39%.
+- **Clean checkout, base** (cl04, `runs/route.rst`, section 11): every
+  stage to the third fix pass has ended with no routing violation. Its own
+  timing at the second fix pass reads setup +9.9 ps at SS and hold +4.2 ps
+  at FF. The earlier clean checkout cl03 (`runs/route.rst`, section 10)
+  gave **SIGNOFF PASS** on its base twice, soc01 and soc02 (setup +23.4
+  ps at SS, hold +4.1 ps at FF, worst transition 120.3 ps, clock pins
+  46.2 ps at TT, static drop 2.39%); that database was lost with the
+  machine.
 - **Clean checkout, tapeout**: the ECO in cl03 failed its sign-off run
-  (soce1) on five pins over 100 ps, all loads of one net whose repair
-  buffers stood beside its driver at a candidate table's edge
-  (`runs/eco.rst`, section 12). Commit c35dc0b makes such a buffer a
-  BUFx16f, and `make signoff` is running again on it (cl03b).
+  (soce1) on five pins over 100 ps, all loads of one net across lane 0's
+  candidate table, and its rerun cl03b still read that net at 110.0 ps
+  behind a BUFx16f beside the driver before the machine stopped it
+  (`runs/eco.rst`, section 12). Commit d1de7fe places such a repair
+  buffer halfway along the routed wire, read with the wire decoder, and
+  adds a fourth pass that routes only where the third left a miss
+  (`runs/eco.rst`, section 13). cl04 runs the ECO on that commit.
 - **Main build**: the base f14 (so09) and the tapeout database e08 (soe03)
-  of the earlier sessions both gave SIGNOFF PASS and pass the release
+  of the earlier sessions both gave SIGNOFF PASS and passed the release
   bars (rel01, rel02, commit 3fef299). They were built stage by stage and
-  are superseded by the clean checkout's databases once those pass.
+  their build folders are gone; their figures remain in the tables below
+  until cl04's replace them.
 - **Own target missed**: the `clk` insertion delay and skew at SS (370.2
   and 90.0 ps on cl03's base, 374.3 and 93.7 ps on f14, against 350 and
   80 ps), which `signoff` does not measure. Every late sink lies below
   one of the tree's chains of balancing delay buffers; shortening them
   after the last clock edit cost setup at the `rec_tdata` registers or,
   bounded by setup slack, left one branch at 371.5 ps
-  (`runs/clock_tree.rst`, section 6).
+  (`runs/clock_tree.rst`, section 6). `signoff/pending` cannot carry
+  this miss, since it takes only the names of `signoff`'s own checks, so
+  it is stated here.
 
 The ECO's transition repair (`eco/slew_repair.tcl`) reads the slews of the
 extraction rather than the design repair's placement estimate, buffers long
-nets halfway to their loads (at a macro's edge where that point lies on a
-macro) and gives short ones a stronger driver; each further pass judges the
-one before on its own extraction, since the router redraws some neighbours
-of the nets it reroutes (`runs/eco.rst`, sections 9 and 10). Before it, 44
-pins stayed over 100 ps at SS (e05, soe01, soe02).
+nets halfway to their loads (halfway along the routed wire where the
+straight line crosses a macro or the wire detours) and gives short ones a
+stronger driver; each further pass judges the one before on its own
+extraction, since the router redraws some neighbours of the nets it
+reroutes (`runs/eco.rst`, sections 9, 10 and 13). Before it, 44 pins stayed
+over 100 ps at SS (e05, soe01, soe02).
 
 **RTL freeze.** The RTL is frozen as it stands in commit 2358c6a and has not
 changed since. The outline of 309.74 x 194.94 um and the pin order are
@@ -69,8 +75,9 @@ the post-route run r05 of commit a58b292, the fix runs f07 of ce6ab7a, f12
 of 43c368f and f14 of db2db03, the sign-off run so09 and the own checks on
 f14); the tapeout database's from the ECO runs e07 (commit 0078702) and e08
 with its sign-off run soe03 and its own checks (commit a30c28c); the clean
-checkout cl01 from commit d34b759. The testbench, coverage and mutant
-figures come from so09 and soe03.
+checkouts cl01 from commit d34b759, cl03 from commits fbdee31 and 3a952b0
+and cl04 from commit 34fd2f0. The testbench, coverage and mutant figures
+come from so09 and soe03, and mx01 (commit ae0f3e3).
 
 Closed:
 - Specification, interface specification, design review (R1 to R29) and
