@@ -786,4 +786,35 @@ of hold at SS before its repair (30.1 minutes); its detailed route took
 repair's +13.1 ps at SS to -43.8 ps, and its hold at FF from +8.0 to
 -29.7 ps (cl03: -0.1 ps); the first fix pass repaired both. The third fix
 pass's route of its changes stalled at 113 violations for 20 iterations
-and went on to a route of every net, as commit fbdee31 provides.
+and went on to a route of every net, as commit fbdee31 provides. That
+whole route fell from 24,399 violations to 113 by its fifth iteration and
+stood there until the router stopped, 23 minutes in, so the stage failed
+(``fix3: 113 violations left by the detailed router``) and wrote no
+database: cl04 has no final database, and its sign-off and ECO did not run.
+
+The router's last table of the whole route, by layer:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      4      0      1      0     31      0      4
+   EOL                  3      2      0      0      0      0      0      0      0
+   Metal Spacing        5      4      0      0      0      0      0      0      0
+   Recheck              1      1      0      0      0      0      0      0      0
+   Short               19      5      0      2      0      3      0      1      0
+   eolKeepOut          18      6      0      0      0      3      0      0      0
+
+The report of the route of changes (the whole route's was not kept) gives
+two groups. The cut spacing misses on V5 lie over the candidate tables
+and one pattern bank (x = 135 to 150 um and 180 to 183 um, and 252 to
+255 um), on single nets, most of them clock nets of the tree or nets that
+the pass created (``clk_delay_63_net``, ``clk_delay_75_net``, lane 0's
+``region5_split2`` gate copy, ``net39889``): vias between M5 and M6 beside
+the grid's own over the macros. The M2 and M3 shorts and end-of-line misses
+lie at pins, 30 of the 113 within 1 um of one of the 155 cells that the
+pass added, resized or moved (a trial of the pass up to its legalisation,
+with a script that was not committed, reproduced its placement exactly,
+to the same legalised wire length of 722,560.7 um). That the whole route ends at the same count as the
+route of changes points at the placement and the clock nets' rules rather
+than at kept wires, but the cause was not found in this session. cl03's
+third pass, from a different second pass, routed clean.

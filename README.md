@@ -20,19 +20,27 @@ and `integration.rst`.
 
 ## Status
 
-Release 1.0 has **not** been made yet. The build machine was replaced
+Release 1.0 has **not** been made. The build machine was replaced
 between sessions and every build folder was lost with it, so a fresh
-clone is running the whole flow again (cl04), from synthesis through the
-base's sign-off, the tapeout ECO and its sign-off, in one `make signoff`.
+clone ran the whole flow again (cl04). It stopped in the base flow's third
+fix pass, whose route ended at 113 violations both as a route of its
+changes and as a route of every net, so cl04 has no final database and
+neither sign-off run could be made on it. No database of the current
+commit is signed off.
 
 - **Clean checkout, base** (cl04, `runs/route.rst`, section 11): every
-  stage to the third fix pass has ended with no routing violation. Its own
-  timing at the second fix pass reads setup +9.9 ps at SS and hold +4.2 ps
-  at FF. The earlier clean checkout cl03 (`runs/route.rst`, section 10)
-  gave **SIGNOFF PASS** on its base twice, soc01 and soc02 (setup +23.4
-  ps at SS, hold +4.1 ps at FF, worst transition 120.3 ps, clock pins
-  46.2 ps at TT, static drop 2.39%); that database was lost with the
-  machine.
+  stage to the second fix pass ended with no routing violation (own
+  timing at the second pass: setup +9.9 ps at SS, hold +4.2 ps at FF).
+  The third pass failed on 113 violations: V5 cut spacing over the
+  candidate tables and a pattern bank, mostly on clock nets and on nets
+  the pass made, and M2 and M3 shorts at pins. Its cause was not found.
+  The earlier clean checkout cl03 (`runs/route.rst`, section 10), the
+  same flow, routed that pass clean and gave **SIGNOFF PASS** on its base
+  twice, soc01 and soc02 (setup +23.4 ps at SS, hold +4.1 ps at FF,
+  worst transition 120.3 ps, clock pins 46.2 ps at TT, static drop
+  2.39%); that database was lost with the machine. So the base flow does
+  not yet rebuild reliably: the detailed router does not repeat exactly,
+  and the third pass's route fails on some of its outcomes.
 - **Clean checkout, tapeout**: the ECO in cl03 failed its sign-off run
   (soce1) on five pins over 100 ps, all loads of one net across lane 0's
   candidate table, and its rerun cl03b still read that net at 110.0 ps
@@ -40,12 +48,15 @@ base's sign-off, the tapeout ECO and its sign-off, in one `make signoff`.
   (`runs/eco.rst`, section 12). Commit d1de7fe places such a repair
   buffer halfway along the routed wire, read with the wire decoder, and
   adds a fourth pass that routes only where the third left a miss
-  (`runs/eco.rst`, section 13). cl04 runs the ECO on that commit.
+  (`runs/eco.rst`, section 13). Without a final base from cl04, that ECO
+  was tried on cl04's second fix pass (run tr05, `runs/eco.rst`, section
+  14), which is a routed and extracted database but not a signed-off base.
 - **Main build**: the base f14 (so09) and the tapeout database e08 (soe03)
   of the earlier sessions both gave SIGNOFF PASS and passed the release
-  bars (rel01, rel02, commit 3fef299). They were built stage by stage and
-  their build folders are gone; their figures remain in the tables below
-  until cl04's replace them.
+  bars (rel01, rel02, commit 3fef299). They were built stage by stage, not
+  from a clean checkout, and their build folders are gone; the sign-off
+  and target tables below still give their figures, since no later
+  database has been signed off whole at both configurations.
 - **Own target missed**: the `clk` insertion delay and skew at SS (370.2
   and 90.0 ps on cl03's base, 374.3 and 93.7 ps on f14, against 350 and
   80 ps), which `signoff` does not measure. Every late sink lies below
