@@ -95,6 +95,11 @@ mx01   ae0f3e3  mutants      4, extra bench  --      --      --      --        -
 soc02  c35dc0b  sign-off     4, on cl03      +23.4   0       +4.1    --        pass   70,031      eco.rst
 cl03b  c35dc0b  ECO          4, on cl03      --      --      --      --        --     --          eco.rst
 tr04   d1de7fe  trial slew   4, on cl04 rt   --      --      --      --        --     --          eco.rst
+cl04   34fd2f0  clean flow   4, route        -42.3   -167.8  -28.2   0         0      68,011      route.rst
+cl04   34fd2f0  clean flow   4, post-route   -43.8   -158.6  -29.7   0         0      69,503      route.rst
+cl04   34fd2f0  clean flow   4, fix          +8.5    0       -3.0    0         0      69,875      route.rst
+cl04   34fd2f0  clean flow   4, fix2         +9.9    0       +4.2    0         0      69,905      route.rst
+cl04   34fd2f0  clean flow   4, fix3         --      --      --      0         113    --          route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -151,6 +156,10 @@ ran ``--only lock,design,bench,coverage,mutants`` with the extra bench and
 caught 30 of 30 mutants. soc02 is the base's sign-off run of cl03b,
 recorded, and cl03b its ECO, ended in its second pass by the machine's
 shutdown (eco.rst, section 12). tr04 is the dry trial of the repair on the
-routed wire, on cl04's route-stage database (eco.rst, section 13). sc07 flushed all eight chains of r02 with
+routed wire, on cl04's route-stage database (eco.rst, section 13). The
+cl04 rows are the stages of the clean checkout on the new machine, each
+with its own timing (the route's at its global route, before its repair);
+its third fix pass failed on 113 violations and wrote no database
+(route.rst, section 11). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.
