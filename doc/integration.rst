@@ -182,8 +182,12 @@ limits: the whole sign-off run soe03 gives SIGNOFF PASS, with hold met by
 2.38% and 2.41%. Both miss the ``clk`` insertion delay and skew at SS
 (374.3 and 93.7 ps, 373.0 and 92.6 ps) against the 350 ps and 80 ps of
 the requirements, which the neighbor engines must allow for (section 2).
-Neither has been rebuilt from a clean checkout, so release 1.0 has not
-been made. The open items are kept in the README.
+Neither was built from a clean checkout. A clean checkout of the same
+flow (cl03) gave SIGNOFF PASS on its base with setup met by 23.4 ps at SS
+and hold by 4.1 ps at FF, but its ECO failed on five pins over 100 ps; a
+second one (cl04) stopped in its third fix pass on routing violations.
+Release 1.0 has therefore not been made, and the figures here stay those
+of f14 and e08. The open items are kept in the README.
 
 ===================================  ==========  ==========  ==========
 Figure, at the tapeout limits        Base (f14)  ECO (e08)   Limit
