@@ -157,6 +157,38 @@ set ::reroute_all_nets [expr {[info exists ::env(REROUTE_ALL_NETS)] && $::env(RE
 # router's patches, and a route on such wires leaves tens of thousands of
 # minimum-area misses that the router does not see (run record of the
 # route, section 7).
+# Routes every net of the session's design in an OpenROAD session of its
+# own (flow/route_all.tcl) and reads its wires back. The design must have
+# no wires. Returns the route's violation count and its log.
+proc route_all_nets_read_back {label drc_report} {
+    global figures
+    set block [ord::get_db_block]
+    set base [file rootname $drc_report]
+    write_db ${base}_unrouted.odb
+    file delete -force ${base}_routed_wires.def
+    set ::env(ROUTE_IN)    ${base}_unrouted.odb
+    set ::env(ROUTE_WIRES) ${base}_routed_wires.def
+    set ::env(ROUTE_DRC)   $drc_report
+    set ::env(ROUTE_LABEL) $label
+    if {[catch {exec openroad -no_init -no_splash -exit -log ${base}_route_all.log flow/route_all.tcl \
+            > ${base}_route_all.out 2>@1} message]} {
+        error "$label: the route of every net in its own session failed ($message); see ${base}_route_all.log"
+    }
+    set route_log ""
+    foreach file [list ${base}_route_all.log ${base}_route_all.out] {
+        append route_log [read [set handle [open $file]]][close $handle] \n
+    }
+    if {![regexp -line {^route_all: violations (\d+)$} $route_log -> violations]} {
+        error "$label: no violation count in ${base}_route_all.log"
+    }
+    read_def -floorplan_initialize ${base}_routed_wires.def
+    global_connect
+    set routed [llength [lsearch -all -not [lmap net [$block getNets] { $net getWire }] NULL]]
+    lappend figures [format "%-12s %d routed nets read back from the route of every net, %d violations" \
+        $label $routed $violations]
+    return [list $violations $route_log]
+}
+
 proc route_changes {label start_state start_pins drc_report} {
     global figures
     set block [ord::get_db_block]
@@ -263,21 +295,23 @@ proc route_changes {label start_state start_pins drc_report} {
     # and each retry cost half an hour or more. A route of changes that ends
     # with misses therefore goes straight to a route of every net, which
     # ended clean in f12 and in every whole route of the flow.
+    # The route of every net runs in an OpenROAD session of its own
+    # (flow/route_all.tcl), whose wires are read back here. In cl04's third
+    # fix pass the route of changes logged DRT-1231 (a scan pin without an
+    # access point) in its second iteration and then stood at 113 misses;
+    # the route of every net that followed in the same session fell to
+    # exactly 113 again and stayed there, and so did the ECO's on cl04's
+    # second pass (252). The same legalised placement, read from disk and
+    # routed in a fresh session, ended with none in twelve iterations.
     set violations [drt::detailed_route_num_drvs]
-    # All wires are removed and the whole design is routed from a new
-    # global route, as REROUTE_ALL_NETS does.
     if {$violations > 0 && !$::reroute_all_nets} {
-        lappend figures [format "%-12s %d misses left by the route of changes, every net routed again" $label $violations]
+        lappend figures [format "%-12s %d misses left by the route of changes, every net routed again in a session of its own" \
+            $label $violations]
         set ::reroute_all_nets 1
         foreach net [$block getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
-        global_route_keeping_wires $label [file rootname $drc_report]_all_wires.def \
-            [file rootname $drc_report]_all_congestion.rpt
-        utl::teeStringBegin
-        detailed_route -output_drc $drc_report -verbose 1
-        set route_log [utl::teeStringEnd]
-        set violations [drt::detailed_route_num_drvs]
+        lassign [route_all_nets_read_back $label $drc_report] violations route_log
     }
     set wire_length [lindex [regexp -all -inline {Total wire length = ([0-9.]+) um} $route_log] end]
     set vias        [lindex [regexp -all -inline {Total number of vias = (\d+)} $route_log] end]

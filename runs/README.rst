@@ -100,6 +100,8 @@ cl04   34fd2f0  clean flow   4, post-route   -43.8   -158.6  -29.7   0         0
 cl04   34fd2f0  clean flow   4, fix          +8.5    0       -3.0    0         0      69,875      route.rst
 cl04   34fd2f0  clean flow   4, fix2         +9.9    0       +4.2    0         0      69,905      route.rst
 cl04   34fd2f0  clean flow   4, fix3         --      --      --      0         113    --          route.rst
+tr05   d1de7fe  trial ECO    4, on cl04 fix2 --      --      --      0         252    --          eco.rst
+tr06   --       trial route  4, fix3 fresh   --      --      --      0         0      --          route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -160,6 +162,10 @@ routed wire, on cl04's route-stage database (eco.rst, section 13). The
 cl04 rows are the stages of the clean checkout on the new machine, each
 with its own timing (the route's at its global route, before its repair);
 its third fix pass failed on 113 violations and wrote no database
+(route.rst, section 11). tr05 ran the ECO of commit d1de7fe on cl04's
+second fix pass, whose first pass failed its route on 252 violations
+(eco.rst, section 14); tr06 routed the third fix pass's legalised placement
+in a fresh session with a script that was not committed, and ended clean
 (route.rst, section 11). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

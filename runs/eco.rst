@@ -653,3 +653,34 @@ database, 3,884 signal nets have their straight halfway point on a macro;
 the trial read all their wires in 6.7 s. For example ``net25892`` runs
 141.5 um of wire for 95.9 um of straight distance, round lane 1's candidate
 table, and its buffer went to (188.7, 177.9) um, the table's east edge.
+
+14. Trial of the ECO on cl04's second fix pass (tr05)
+=====================================================
+
+cl04 stopped before its final database (run record of the route, section
+11), so the ECO of commit d1de7fe ran on its second fix pass instead,
+``make ECO_BASE=build/pme/fix2.odb ECO_DIR=build/eco_fix2`` on twelve
+threads. That database is routed clean and extracted, but it is not a
+signed-off base: it still has 408 pins over 100 ps, the worst at 150.6 ps.
+
+Its first pass repaired in 4.6 minutes and buffered 156 nets over the 95 ps
+target on their extracted slews, 84 of them halfway along the routed wire
+and 72 by the straight line, and resized 42 drivers. Among them was the
+analogue of cl03's failing net, ``net38510`` (101.2 ps, five loads, 44.5
+um straight from its driver), whose wire runs 94.2 um round the south end
+of lane 0's candidate table; its BUFx16f went to (135.3, 99.6) um, below
+the table, instead of beside the driver:
+
+.. code-block:: text
+
+   eco          pass 1 net net38510 (101.2 ps, 5 loads, 44.5 um to their centre, setup slack 248.2 ps): buffer BUFx16f_ASAP7_75t_L slew_repaireco_152 at (135.3, 99.6), on the route of 94.2 um
+
+The pass's route of its changes went from 6,499 violations to 252 in one
+iteration, logged DRT-1231 on the scan pin
+``g_lane[2].u_lane.u_filter.g_queue[2].pattern_q[1]_reg/SI`` in the next,
+and stood at 252 for the remaining iterations; its route of every net in
+the same session came down to 252 and stood there too, and the pass failed
+(``eco: 252 violations left by the detailed router``). The route of every
+net now runs in a session of its own (run record of the route, section
+11). Whether the repair on the routed wire mends the net across the
+candidate table is therefore not yet known from a routed result.

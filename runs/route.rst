@@ -818,3 +818,34 @@ to the same legalised wire length of 722,560.7 um). That the whole route ends at
 route of changes points at the placement and the clock nets' rules rather
 than at kept wires, but the cause was not found in this session. cl03's
 third pass, from a different second pass, routed clean.
+
+A trial (tr06) took the third pass's legalised placement (the trial of the
+pass up to its legalisation, written to disk), removed every wire and
+routed it in a fresh OpenROAD session on six threads, with the flow's
+global route settings: the detailed route went from 23,913 violations to
+4,334, 3,242, 136, 7 and 0 in its first five optimization iterations
+(35.5 minutes beside another route, 17.3 GB, 814,824 um and 819,511 vias),
+and logged no DRT-1231. The stage's own route of every net had started
+from the same placement. The difference is the session: there, the route
+of changes had logged
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_lane\[2\].u_lane.u_filter.g_queue\[2\].pattern_q\[1\]_reg/SI does not have access point
+
+in its second iteration, without stopping, and from then on neither route
+in that session mended a miss: the count stood at 113 in every iteration
+of the route of changes, and the route of every net came down to the same
+113 and stood there. The ECO trial tr05 on cl04's second pass (ECO record,
+section 14) met the same scan pin and the same standstill at 252. The
+pin's cell was not moved by the pass, and nothing beside it changed.
+
+So the route of every net that follows a failed route of changes now runs
+in an OpenROAD session of its own (``flow/route_all.tcl``, called from
+``route_changes`` in ``flow/incremental.tcl``): the stage writes its
+design without wires, the child session routes it globally and in detail,
+writes its wires as a DEF of the nets alone, and the stage reads them back
+(``read_def -floorplan_initialize``, as the routes of changes already do
+for kept wires) and goes on. The change touches the post-route and fix
+stages' shared script, so every stage from the post-route on runs again;
+the route stage stays current.

@@ -33,7 +33,12 @@ commit is signed off.
   timing at the second pass: setup +9.9 ps at SS, hold +4.2 ps at FF).
   The third pass failed on 113 violations: V5 cut spacing over the
   candidate tables and a pattern bank, mostly on clock nets and on nets
-  the pass made, and M2 and M3 shorts at pins. Its cause was not found.
+  the pass made, and M2 and M3 shorts at pins. Both routes ran in one
+  session, and after the route of changes had logged DRT-1231 on one scan
+  pin, neither mended a miss; the same placement routed in a fresh session
+  ended clean (trial tr06). The route of every net after a failed route of
+  changes now runs in a session of its own (`flow/route_all.tcl`); it has
+  not yet been through a whole flow run.
   The earlier clean checkout cl03 (`runs/route.rst`, section 10), the
   same flow, routed that pass clean and gave **SIGNOFF PASS** on its base
   twice, soc01 and soc02 (setup +23.4 ps at SS, hold +4.1 ps at FF,
