@@ -145,18 +145,23 @@ Open:
   clock cells in place, which cannot take 23 ps out of those paths; the
   balance target of the base flow has to change.
 - **Release 1.0**: not made. It needs both configurations to pass in one
-  `make signoff` from a clean checkout, and that stops in the post-route
-  stage (below).
-- **Clean checkout** (cl01, `runs/route.rst`, section 9): the post-route
-  stage stopped three times on `DRT-1231` at
-  `g_lane[3].u_lane.u_compare.pattern_q[80]_reg/SE`, because its retry
-  stripped the escapes from the name before looking it up; the fix of
-  commit c512185 lets the retry run, but its route stalled at 712
-  violations and the stage had not ended when this was written. The main build's databases were made stage by
-  stage, with stamps brought up to date by hand after edits that left the
-  earlier stages' results unchanged (the route-change retry and its name
-  lookup, the third fix pass and the ECO's third pass run only in their
-  own cases).
+  `make signoff` from a clean checkout. cl03 got the base through and
+  failed the ECO's transition check; cl04 stopped in the third fix pass
+  (Status above). A flow run with the route of every net in its own
+  session (cl04b, from the post-route stage on) was started late in this
+  session and had not reached the final database when this was written.
+- **Clean checkouts** (`runs/route.rst`, sections 9 to 11): cl01 and cl02
+  stopped in the post-route stage (DRT-1231, then a route of changes
+  stalled at 712 violations), which commit fbdee31 answered with a route
+  of every net; cl03 ran through; cl04 stopped in the third fix pass as
+  above. The main build's databases f14 and e08 were made stage by stage,
+  with stamps brought up to date by hand after edits that left the earlier
+  stages' results unchanged.
+- **ECO transition repair on the routed wire** (commit d1de7fe): its
+  placements were read on cl04's route and second fix pass (tr04, tr05),
+  but no ECO with it has been routed, so whether it mends the net across
+  lane 0's candidate table is not yet known (`runs/eco.rst`, sections 13
+  and 14).
 - **Detailed routing does not repeat exactly**: cl01's route stage gave
   805,417 um and 801,807 vias from the same placement, tree and global
   route as r03 (805,378 um, 801,884 vias) on eight threads. The cause was
@@ -164,7 +169,9 @@ Open:
   base may differ from f14 by more than that.
 - **Two detailed routes side by side** (about 19 GB each) leave the 47 GB
   machine with little memory; the flow's runs should not overlap their
-  routes.
+  routes. A stage whose route of changes fails now holds its own session's
+  memory while the route of every net runs in a second one, so such a
+  stage needs about twice the memory of a route for that time.
 - The placed count is 59,013 (69,859 after the fix stages) against a
   planned 50,000, with four lanes kept.
 - The control port takes 4,344 cells against 2,500 planned.
