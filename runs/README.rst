@@ -102,6 +102,8 @@ cl04   34fd2f0  clean flow   4, fix2         +9.9    0       +4.2    0         0
 cl04   34fd2f0  clean flow   4, fix3         --      --      --      0         113    --          route.rst
 tr05   d1de7fe  trial ECO    4, on cl04 fix2 --      --      --      0         252    --          eco.rst
 tr06   --       trial route  4, fix3 fresh   --      --      --      0         0      --          route.rst
+tr07   fd86f10  trial route  4, fallback     --      --      --      0         0      --          route.rst
+cl04b  fd86f10  clean flow   4, post-route   -43.8   -158.6  -29.7   0         0      69,503      route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -166,6 +168,9 @@ its third fix pass failed on 113 violations and wrote no database
 second fix pass, whose first pass failed its route on 252 violations
 (eco.rst, section 14); tr06 routed the third fix pass's legalised placement
 in a fresh session with a script that was not committed, and ended clean
-(route.rst, section 11). sc07 flushed all eight chains of r02 with
+(route.rst, section 11). tr07 ran the committed fallback of commit fd86f10
+on the same placement through a test script that was not committed, and
+cl04b is the clean checkout's flow again from the post-route stage on that
+commit. sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

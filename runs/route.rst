@@ -849,3 +849,21 @@ writes its wires as a DEF of the nets alone, and the stage reads them back
 for kept wires) and goes on. The change touches the post-route and fix
 stages' shared script, so every stage from the post-route on runs again;
 the route stage stays current.
+
+The committed fallback was then tried by itself (tr07): a session read the
+same legalised placement, removed every wire and called
+``route_all_nets_read_back``, which routed the design in a child session on
+six threads and read its wires back. The child ended with no violation and
+no DRT-1231 (32.2 minutes beside the flow run cl04b, 17.3 GB), with the
+same 814,824 um and 819,511 vias as tr06, and the parent read back 72,053
+routed nets and found the design routed (``design_is_routed``):
+
+.. code-block:: text
+
+   testA        72053 routed nets read back from the route of every net, 0 violations
+   violations 0 routed 1
+
+cl04b runs ``make THREADS=8 build/pme/final.gds runs/layout.png`` in the
+clean checkout on commit fd86f10, from the post-route stage on. Its
+post-route stage repeated cl04's to the figure (811,424 um and 815,381
+vias, setup -43.8 ps at SS and hold -29.7 ps at FF after the route).
