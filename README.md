@@ -37,8 +37,10 @@ commit is signed off.
   session, and after the route of changes had logged DRT-1231 on one scan
   pin, neither mended a miss; the same placement routed in a fresh session
   ended clean (trial tr06). The route of every net after a failed route of
-  changes now runs in a session of its own (`flow/route_all.tcl`); it has
-  not yet been through a whole flow run.
+  changes now runs in a session of its own (`flow/route_all.tcl`). Tried
+  by itself on the third pass's placement (tr07), it routed clean and its
+  72,053 nets read back routed; it has not yet been through a whole flow
+  run.
   The earlier clean checkout cl03 (`runs/route.rst`, section 10), the
   same flow, routed that pass clean and gave **SIGNOFF PASS** on its base
   twice, soc01 and soc02 (setup +23.4 ps at SS, hold +4.1 ps at FF,
