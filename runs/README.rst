@@ -104,6 +104,8 @@ tr05   d1de7fe  trial ECO    4, on cl04 fix2 --      --      --      0         2
 tr06   --       trial route  4, fix3 fresh   --      --      --      0         0      --          route.rst
 tr07   fd86f10  trial route  4, fallback     --      --      --      0         0      --          route.rst
 cl04b  fd86f10  clean flow   4, post-route   -43.8   -158.6  -29.7   0         0      69,503      route.rst
+cl04b  fd86f10  clean flow   4, fix          +8.5    0       -3.0    0         0      69,875      route.rst
+cl04b  fd86f10  clean flow   4, fix2         +9.9    0       +4.2    0         0      69,905      route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script

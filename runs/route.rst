@@ -866,4 +866,9 @@ routed nets and found the design routed (``design_is_routed``):
 cl04b runs ``make THREADS=8 build/pme/final.gds runs/layout.png`` in the
 clean checkout on commit fd86f10, from the post-route stage on. Its
 post-route stage repeated cl04's to the figure (811,424 um and 815,381
-vias, setup -43.8 ps at SS and hold -29.7 ps at FF after the route).
+vias, setup -43.8 ps at SS and hold -29.7 ps at FF after the route), and
+so did its first and second fix passes (807,562 um and 808,393 um; setup
++9.9 ps at SS and hold +4.2 ps at FF after the second). Its third pass
+started at 06:59 UTC and was still running when this was written; the
+session's end stops it, and the stages it finished stay current for the
+next run in that folder.
