@@ -869,6 +869,9 @@ post-route stage repeated cl04's to the figure (811,424 um and 815,381
 vias, setup -43.8 ps at SS and hold -29.7 ps at FF after the route), and
 so did its first and second fix passes (807,562 um and 808,393 um; setup
 +9.9 ps at SS and hold +4.2 ps at FF after the second). Its third pass
-started at 06:59 UTC and was still running when this was written; the
-session's end stops it, and the stages it finished stay current for the
-next run in that folder.
+started at 06:59 UTC. Its route of changes stood at 113 violations again,
+as in cl04, and the stage then wrote its design without wires and started
+the route of every net in a session of its own (``fix3_drc_route_all.log``),
+which was in its detailed route when this was written. The session's end
+stops it; the stages it finished stay current for the next run in that
+folder.
