@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/reports.tcl
 
-read_db $build_dir/fix3.odb
+read_db $build_dir/fix4.odb
 source flow/parasitics.tcl
 
 set block [ord::get_db_block]

@@ -2,7 +2,7 @@
 # route.mk    routing, finish and GDS stage targets
 # ----------------------------------------------------------------------------
 
-.PHONY: route post-route fix fix2 fix3 final
+.PHONY: route post-route fix fix2 fix3 fix4 final
 
 KLAYOUT := klayout -zz
 
@@ -58,9 +58,23 @@ $(BUILD_DIR)/fix3.odb: $(BUILD_DIR)/fix3.stamp
 	$(call openroad,fix3,FIX_PASS=3,flow/fix.tcl)
 	@cat $(BUILD_DIR)/reports/fix3.txt
 
+# A fourth pass on the third's extraction, the same as the third. When the
+# third pass's route of changes fails, its route of every net in a session of
+# its own (flow/route_all.tcl) redraws every wire, and in cl04b that moved
+# hold at FF from +8.1 ps after its repair to -9.3 ps (run record of the
+# route, section 11): a scan hop between two gate copies' branches. This
+# pass repairs on that extraction and routes only its changes; the pass's
+# own report says whether its route, too, fell back to a route of every net.
+fix4: $(BUILD_DIR)/fix4.odb
+$(BUILD_DIR)/fix4.stamp: $(BUILD_DIR)/fix3.odb FORCE
+	@$(STAMP) $@ $< $(BUILD_DIR)/fix3.spef flow/fix.tcl flow/incremental.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+$(BUILD_DIR)/fix4.odb: $(BUILD_DIR)/fix4.stamp
+	$(call openroad,fix4,FIX_PASS=4,flow/fix.tcl)
+	@cat $(BUILD_DIR)/reports/fix4.txt
+
 # The final timing runs one corner a session.
 final: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/fix3.odb FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/fix4.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/final_timing.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(call openroad,finish,,flow/finish.tcl)

@@ -316,7 +316,7 @@ needs Python 3.11 with its standard library only.
 |---|---|
 | `make ci` | the test command: model self-test and `signoff run signoff/pme.toml --only lock,design,bench,coverage,mutants`, beside the flow through global placement (in `build/ci`, without timing-driven placement) with its constraint, macro, supply and floorplan checks; then `signoff run --early` on that placed database |
 | `make signoff` | every stage from the RTL to the GDS in `build/pme/`, then two branches side by side: the whole `signoff run signoff/pme.toml`, every own check and the base's views; and the tapeout ECO with `signoff run signoff/pme_eco.toml`, its disturbance check, its own checks and its views. Each branch writes `build/signoff/logs/base.out` or `eco.out`, shown when it ends; every part runs when another fails, and any failure fails the target. `SIGNOFF_FLAGS=--record` is passed to both sign-off runs, which then write their figures to `runs/signoff.csv` |
-| `make place`, `make cts`, `make route`, `make post-route`, `make fix`, `make fix2`, `make final` | the flow up to that stage; `post-route` repairs on the route's extraction (made in a session of its own, `flow/extract.tcl`) and routes the nets it changed while every other net keeps its wires; `fix` and `fix2` repair twice more on the extraction of the stage before and route their changes the same way, `fix2` without splitting clock nets; `final` writes `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds` |
+| `make place`, `make cts`, `make route`, `make post-route`, `make fix`, `make fix2`, `make fix3`, `make fix4`, `make final` | the flow up to that stage; `post-route` repairs on the route's extraction (made in a session of its own, `flow/extract.tcl`) and routes the nets it changed while every other net keeps its wires; `fix` to `fix4` repair four times more on the extraction of the stage before, `fix2` without splitting clock nets and routing every net, the others routing their changes (and every net, in a session of its own, where that route fails); `final` writes `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds` |
 | `make eco`, `make signoff-eco`, `make own-checks-eco` | the tapeout ECO on the routed base into `build/pme_eco/` (four passes, each judged on the extraction of the one before; a pass with nothing to mend routes nothing), its sign-off run with the disturbance check, and the own checks on the tapeout database |
 | `make views` | the hand-off views of both databases: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of each mode |
 | `make runs/layout.png`, `make runs/layout_eco.png` | the routed pictures of the base and the tapeout database |
