@@ -106,6 +106,7 @@ tr07   fd86f10  trial route  4, fallback     --      --      --      0         0
 cl04b  fd86f10  clean flow   4, post-route   -43.8   -158.6  -29.7   0         0      69,503      route.rst
 cl04b  fd86f10  clean flow   4, fix          +8.5    0       -3.0    0         0      69,875      route.rst
 cl04b  fd86f10  clean flow   4, fix2         +9.9    0       +4.2    0         0      69,905      route.rst
+cl04b  fd86f10  clean flow   4, fix3, final  +27.7   0       -9.3    0         0      70,040      route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -173,6 +174,9 @@ in a fresh session with a script that was not committed, and ended clean
 (route.rst, section 11). tr07 ran the committed fallback of commit fd86f10
 on the same placement through a test script that was not committed, and
 cl04b is the clean checkout's flow again from the post-route stage on that
-commit. sc07 flushed all eight chains of r02 with
+commit; its third pass fell back to the route of every net in a session of its
+own, which routed clean and left hold at FF at -9.3 ps, so no sign-off run
+was made on it (route.rst, section 11). The machine was replaced again
+before its figures could be signed off or its reports kept. sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.
