@@ -107,6 +107,11 @@ cl04b  fd86f10  clean flow   4, post-route   -43.8   -158.6  -29.7   0         0
 cl04b  fd86f10  clean flow   4, fix          +8.5    0       -3.0    0         0      69,875      route.rst
 cl04b  fd86f10  clean flow   4, fix2         +9.9    0       +4.2    0         0      69,905      route.rst
 cl04b  fd86f10  clean flow   4, fix3, final  +27.7   0       -9.3    0         0      70,040      route.rst
+cl05   63a8134  clean flow   4, route        -42.3   -167.8  -28.2   0         0      68,011      route.rst
+cl05   63a8134  clean flow   4, post-route   -51.6   -203.9  -14.2   0         0      69,486      route.rst
+cl05   63a8134  clean flow   4, fix          -1.7    -1.7    -46.4   0         0      69,861      route.rst
+cl05   63a8134  clean flow   4, fix2         +9.7    0       -14.1   0         0      69,936      route.rst
+cl05   63a8134  clean flow   4, fix3         +26.0   0       -3.7    0         0      70,122      route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -177,6 +182,8 @@ cl04b is the clean checkout's flow again from the post-route stage on that
 commit; its third pass fell back to the route of every net in a session of its
 own, which routed clean and left hold at FF at -9.3 ps, so no sign-off run
 was made on it (route.rst, section 11). The machine was replaced again
-before its figures could be signed off or its reports kept. sc07 flushed all eight chains of r02 with
+before its figures could be signed off or its reports kept. cl05 is the
+clean checkout of commit 63a8134 on the third machine, with the fourth
+fix pass (route.rst, section 12). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.
