@@ -20,34 +20,47 @@ and `integration.rst`.
 
 ## Status
 
-Release 1.0 has **not** been made. The build machine was replaced
-between sessions and every build folder was lost with it, so a fresh
-clone ran the whole flow again (cl04). It stopped in the base flow's third
-fix pass, whose route ended at 113 violations both as a route of its
-changes and as a route of every net, so cl04 has no final database and
-neither sign-off run could be made on it. No database of the current
-commit is signed off.
+Release 1.0 has **not** been made, and no database of the current commit
+is signed off. The build machine has been replaced twice between sessions,
+each time with every build folder, so each session has had to run the
+whole flow again from a clean checkout; in cl05 the flow took six hours
+on twelve threads up to the start of its fourth fix pass (13:05 to 19:05
+UTC), and the tapeout ECO with its sign-off takes about two more, so a clean `make signoff` of both configurations has not fitted
+into one session since.
 
-- **Clean checkout, base** (cl04, `runs/route.rst`, section 11): every
-  stage to the second fix pass ended with no routing violation (own
-  timing at the second pass: setup +9.9 ps at SS, hold +4.2 ps at FF).
-  The third pass failed on 113 violations: V5 cut spacing over the
-  candidate tables and a pattern bank, mostly on clock nets and on nets
-  the pass made, and M2 and M3 shorts at pins. Both routes ran in one
-  session, and after the route of changes had logged DRT-1231 on one scan
-  pin, neither mended a miss; the same placement routed in a fresh session
-  ended clean (trial tr06). The route of every net after a failed route of
-  changes now runs in a session of its own (`flow/route_all.tcl`). Tried
-  by itself on the third pass's placement (tr07), it routed clean and its
-  72,053 nets read back routed; it has not yet been through a whole flow
-  run.
-  The earlier clean checkout cl03 (`runs/route.rst`, section 10), the
-  same flow, routed that pass clean and gave **SIGNOFF PASS** on its base
-  twice, soc01 and soc02 (setup +23.4 ps at SS, hold +4.1 ps at FF,
-  worst transition 120.3 ps, clock pins 46.2 ps at TT, static drop
-  2.39%); that database was lost with the machine. So the base flow does
-  not yet rebuild reliably: the detailed router does not repeat exactly,
-  and the third pass's route fails on some of its outcomes.
+- **Clean checkout, base, this machine** (cl05, commit 63a8134,
+  `runs/route.rst`, section 12): every stage to the global route repeated
+  cl04's to the figure, and every stage to the third fix pass routed
+  clean. The third pass's route of its changes met DRT-1231 on the same
+  scan pin as in cl04 and tr05
+  (`g_lane[2].u_lane.u_filter.g_queue[2].pattern_q[1]_reg/SI`), stood at
+  186 violations and handed over to the route of every net in its own
+  session, which routed clean but moved hold at FF from the repair's +8.4
+  ps to **-3.7 ps** on one endpoint (setup +26.0 ps at SS). The fourth
+  pass (`make fix4`, added in commit 63a8134 for this case) repaired 17
+  hold endpoints, but its own route of changes met DRT-1231 too, on
+  another pin (`g_lane[0].u_lane.response_data[38]_reg/SE`), in its
+  second iteration; it was still routing when this was written, and the
+  run goes on to the final stage and then to `make signoff
+  SIGNOFF_FLAGS=--record` on that checkout, whose results were not read
+  in this session.
+- **Cause of the failed releases**: the detailed router's route of
+  changes loses a pin's access point (DRT-1231) on a pin that the repair
+  did not touch, and from then on mends nothing in that session; the
+  route of every net that then follows redraws the clock nets and moves
+  hold at FF by 12 to 22 ps (cl04b: +8.1 to -9.3 ps; cl05: +8.4 to -3.7
+  ps), past the repair's 8 ps margin. The route of every net in a fresh
+  session, which fixed the stall (tr07), therefore does not by itself give
+  a hold-clean base. Not yet tried: the route of changes itself in a
+  fresh session, keeping the other wires, with the named pins' nets
+  destroyed first, as `signoff help closing` describes for an ECO.
+- **Clean checkout, base, earlier machines** (`runs/route.rst`, sections
+  10 and 11): cl03 routed every pass clean and gave **SIGNOFF PASS** on
+  its base twice, soc01 and soc02 (setup +23.4 ps at SS, hold +4.1 ps at
+  FF, worst transition 120.3 ps, clock pins 46.2 ps at TT, static drop
+  2.39%); cl04 stopped in its third pass on 113 violations; cl04b, with
+  the route of every net in its own session, reached the final database
+  with hold at FF at -9.3 ps. Those databases were lost with the machines.
 - **Clean checkout, tapeout**: the ECO in cl03 failed its sign-off run
   (soce1) on five pins over 100 ps, all loads of one net across lane 0's
   candidate table, and its rerun cl03b still read that net at 110.0 ps
@@ -93,8 +106,9 @@ the post-route run r05 of commit a58b292, the fix runs f07 of ce6ab7a, f12
 of 43c368f and f14 of db2db03, the sign-off run so09 and the own checks on
 f14); the tapeout database's from the ECO runs e07 (commit 0078702) and e08
 with its sign-off run soe03 and its own checks (commit a30c28c); the clean
-checkouts cl01 from commit d34b759, cl03 from commits fbdee31 and 3a952b0
-and cl04 from commit 34fd2f0. The testbench, coverage and mutant figures
+checkouts cl01 from commit d34b759, cl03 from commits fbdee31 and 3a952b0,
+cl04 from commit 34fd2f0, cl04b from commit fd86f10 and cl05 from commit
+63a8134. The testbench, coverage and mutant figures
 come from so09 and soe03, and mx01 (commit ae0f3e3).
 
 Closed:
@@ -130,11 +144,12 @@ Closed:
 - No macro write can happen during a core reset, shown by the four-state
   check, which also sees every idle lane's clock stop.
 - Each own check is seen to fail on its bad input (`make check-scripts-fail`
-  passes on commit e6a47fd, with the new table, idle-gate and lock-up latch
-  cases).
+  passes on commits e6a47fd and 90cbc8c, with the table, idle-gate and
+  lock-up latch cases).
 - CI (`.ci/run`, the test command `make ci`) passes from a fresh clone with
   an empty HOME in about 6 minutes on commits d6148da and 76dbee1, run beside the
-  clean-checkout flow cl01.
+  clean-checkout flow cl01, and on commit 90cbc8c, run beside cl05's
+  synthesis (its time was not kept).
 
 Open:
 - **Clock insertion and skew**: `clk` 374.3 ps and 93.7 ps of skew at SS
@@ -149,14 +164,14 @@ Open:
 - **Release 1.0**: not made. It needs both configurations to pass in one
   `make signoff` from a clean checkout. cl03 got the base through and
   failed the ECO's transition check; cl04 stopped in the third fix pass
-  (Status above). A flow run with the route of every net in its own
-  session (cl04b, from the post-route stage on) was started late in this
-  session and had not reached the final database when this was written.
-- **Clean checkouts** (`runs/route.rst`, sections 9 to 11): cl01 and cl02
+  (Status above); cl04b and cl05 reached or neared the final database
+  with a hold miss at FF left by the route of every net after a DRT-1231
+  (Status above).
+- **Clean checkouts** (`runs/route.rst`, sections 9 to 12): cl01 and cl02
   stopped in the post-route stage (DRT-1231, then a route of changes
   stalled at 712 violations), which commit fbdee31 answered with a route
-  of every net; cl03 ran through; cl04 stopped in the third fix pass as
-  above. The main build's databases f14 and e08 were made stage by stage,
+  of every net; cl03 ran through; cl04 stopped in the third fix pass, and
+  cl04b and cl05 fell back to the route of every net there, as above. The main build's databases f14 and e08 were made stage by stage,
   with stamps brought up to date by hand after edits that left the earlier
   stages' results unchanged.
 - **ECO transition repair on the routed wire** (commit d1de7fe): its
