@@ -40,7 +40,9 @@ into one session since.
   pass (`make fix4`, added in commit 63a8134 for this case) repaired 17
   hold endpoints, but its own route of changes met DRT-1231 too, on
   another pin (`g_lane[0].u_lane.response_data[38]_reg/SE`), in its
-  second iteration; it was still routing when this was written, and the
+  second iteration, stood at 65 violations and handed over to the route
+  of every net, which will move hold again; it was still routing when
+  this was written, and the
   run goes on to the final stage and then to `make signoff
   SIGNOFF_FLAGS=--record` on that checkout, whose results were not read
   in this session.
@@ -148,8 +150,9 @@ Closed:
   lock-up latch cases).
 - CI (`.ci/run`, the test command `make ci`) passes from a fresh clone with
   an empty HOME in about 6 minutes on commits d6148da and 76dbee1, run beside the
-  clean-checkout flow cl01, and on commit 90cbc8c, run beside cl05's
-  synthesis (its time was not kept).
+  clean-checkout flow cl01, on commit 90cbc8c, run beside cl05's
+  synthesis (its time was not kept), and on commit 04d3936 in 12.3
+  minutes beside cl05's fourth fix pass on twelve threads.
 
 Open:
 - **Clock insertion and skew**: `clk` 374.3 ps and 93.7 ps of skew at SS
