@@ -46,7 +46,7 @@ eco: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/before.txt $(ECO_DIR)/reports/after
 # ----------------------------------------------------------------------------
 
 $(ECO_DIR)/eco.stamp: $(ECO_BASE) FORCE
-	@$(STAMP) $@ $< $(wildcard $(basename $(ECO_BASE))*.spef) eco/eco.tcl eco/slew_repair.tcl eco/tapeout.sdc scripts/check_common.tcl flow/incremental.tcl \
+	@$(STAMP) $@ $< $(wildcard $(basename $(ECO_BASE))*.spef) eco/eco.tcl eco/slew_repair.tcl eco/tapeout.sdc scripts/check_common.tcl flow/incremental.tcl flow/route_all.tcl \
 	    flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(ECO_DIR)/route.odb: $(ECO_DIR)/eco.stamp
 	$(call eco_openroad,eco,,eco/eco.tcl)

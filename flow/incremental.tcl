@@ -189,6 +189,92 @@ proc route_all_nets_read_back {label drc_report} {
     return [list $violations $route_log]
 }
 
+# The nets of the pins that DRT-1231 lines name (a pin without an access
+# point), as a dict of name to net
+proc access_point_nets {block route_log} {
+    set access_nets {}
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
+        foreach word [split $line " (),"] {
+            set net [find_named $block Net $word]
+            if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+                set inst [find_named $block Inst $inst_name]
+                if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+                    set net [[$inst findITerm $pin_name] getNet]
+                }
+            }
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set access_nets [$net getName] $net
+            }
+        }
+    }
+    return $access_nets
+}
+
+# Routes the named nets again in an OpenROAD session of its own
+# (flow/route_all.tcl with ROUTE_KEEP=1), every other net keeping its
+# wires, and reads every net's wires back. Returns the route's violation
+# count and its log.
+# The nets that a route of changes in a session of its own routes again:
+# the touched nets, those of the pins that DRT-1231 lines name, and every
+# net that the failed route's miss report names, since the router may have
+# redrawn kept nets beside the changed ones.
+proc changes_to_route_again {block touched route_logs drc_report} {
+    set names $touched
+    dict for {name net} [access_point_nets $block $route_logs] { dict set names $name 1 }
+    if {[file exists $drc_report]} {
+        set report [read [set handle [open $drc_report]]][close $handle]
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
+            set net [find_named $block Net $name]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set names [$net getName] 1 }
+        }
+    }
+    return $names
+}
+
+proc route_changes_read_back {label drc_report names} {
+    global figures
+    set block [ord::get_db_block]
+    set base [file rootname $drc_report]_changes
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    write_db ${base}_in.odb
+    file delete -force ${base}_routed_wires.def
+    set ::env(ROUTE_IN)    ${base}_in.odb
+    set ::env(ROUTE_WIRES) ${base}_routed_wires.def
+    set ::env(ROUTE_DRC)   ${base}.rpt
+    set ::env(ROUTE_LABEL) $label
+    set ::env(ROUTE_KEEP)  1
+    set failed [catch {exec openroad -no_init -no_splash -exit -log ${base}_route.log flow/route_all.tcl \
+            > ${base}_route.out 2>@1} message]
+    unset ::env(ROUTE_KEEP)
+    if {$failed} {
+        error "the session failed ($message); see ${base}_route.log"
+    }
+    set route_log ""
+    foreach file [list ${base}_route.log ${base}_route.out] {
+        append route_log [read [set handle [open $file]]][close $handle] \n
+    }
+    if {![regexp -line {^route_all: violations (\d+)$} $route_log -> violations]} {
+        error "no violation count in ${base}_route.log"
+    }
+    if {$violations > 0} {
+        lappend figures [format "%-12s the route of changes in its own session left %d violations" $label $violations]
+        return [list $violations $route_log]
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    read_def -floorplan_initialize ${base}_routed_wires.def
+    global_connect
+    set routed [llength [lsearch -all -not [lmap net [$block getNets] { $net getWire }] NULL]]
+    lappend figures [format "%-12s %d routed nets read back from the route of changes in its own session, %d violations" \
+        $label $routed $violations]
+    return [list $violations $route_log]
+}
+
 proc route_changes {label start_state start_pins drc_report} {
     global figures
     set block [ord::get_db_block]
@@ -251,30 +337,18 @@ proc route_changes {label start_state start_pins drc_report} {
     # net that the repair left alone. Such nets lose their wires too, and the
     # route runs again.
     set route_log ""
+    set all_logs ""
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         utl::teeStringBegin
         set iterations [expr {$::reroute_all_nets ? 64 : $::route_change_iterations}]
         set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $iterations} message]
         set route_log [utl::teeStringEnd]
+        append all_logs $route_log \n
         if {!$failed} break
         if {$message ne "DRT-1231" || $attempt == 3} {
             error $message
         }
-        set access_nets {}
-        foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
-            foreach word [split $line " (),"] {
-                set net [find_named $block Net $word]
-                if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-                    set inst [find_named $block Inst $inst_name]
-                    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-                        set net [[$inst findITerm $pin_name] getNet]
-                    }
-                }
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set access_nets [$net getName] $net
-                }
-            }
-        }
+        set access_nets [access_point_nets $block $route_log]
         if {![dict size $access_nets]} {
             error "$label: DRT-1231 names no net that could be rerouted"
         }
@@ -303,10 +377,34 @@ proc route_changes {label start_state start_pins drc_report} {
     # exactly 113 again and stayed there, and so did the ECO's on cl04's
     # second pass (252). The same legalised placement, read from disk and
     # routed in a fresh session, ended with none in twelve iterations.
+    # A route of changes that still ends with misses is first run again in
+    # a session of its own, which computes every pin's access afresh: the
+    # touched nets, every net that a DRT-1231 line names and every net of the
+    # failed route's miss report lose their wires,
+    # and all other nets keep theirs, so the clock nets and the repaired
+    # paths keep their extraction. In cl04b and cl05 the route of every net
+    # that followed such a route moved hold at FF by 12 to 22 ps (run record
+    # of the route, sections 11 and 12); `signoff help closing` reports an
+    # ECO whose DRT-1231 nets, destroyed and routed again, routed clean. Only
+    # when this route, too, ends with misses or fails is every net routed.
     set violations [drt::detailed_route_num_drvs]
     if {$violations > 0 && !$::reroute_all_nets} {
-        lappend figures [format "%-12s %d misses left by the route of changes, every net routed again in a session of its own" \
-            $label $violations]
+        if {[catch {
+            set fresh_nets [changes_to_route_again $block $touched $all_logs $drc_report]
+            lappend figures [format "%-12s %d misses left by the route of changes, %d nets routed again in a session of its own" \
+                $label $violations [dict size $fresh_nets]]
+            route_changes_read_back $label $drc_report [dict keys $fresh_nets]
+        } result]} {
+            lappend figures [format "%-12s the route of changes in its own session failed: %s" $label \
+                [lindex [split $result \n] 0]]
+            set violations -1
+        } else {
+            lassign $result violations route_log
+        }
+    }
+    if {$violations != 0 && !$::reroute_all_nets} {
+        lappend figures [format "%-12s misses left by the routes of changes, every net routed again in a session of its own" \
+            $label]
         set ::reroute_all_nets 1
         foreach net [$block getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

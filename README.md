@@ -53,9 +53,15 @@ into one session since.
   hold at FF by 12 to 22 ps (cl04b: +8.1 to -9.3 ps; cl05: +8.4 to -3.7
   ps), past the repair's 8 ps margin. The route of every net in a fresh
   session, which fixed the stall (tr07), therefore does not by itself give
-  a hold-clean base. Not yet tried: the route of changes itself in a
-  fresh session, keeping the other wires, with the named pins' nets
-  destroyed first, as `signoff help closing` describes for an ECO.
+  a hold-clean base. The flow now first routes the changes again in a
+  session of its own that keeps every other wire, with the touched nets,
+  the nets of the pins that DRT-1231 names and the nets of the miss
+  report routed again (`route_changes_read_back` in
+  `flow/incremental.tcl`), as `signoff help closing` describes for an
+  ECO, and routes every net only when that fails. Only its choice of nets
+  has been run (on cl05's third pass's database, against a DRT-1231 line
+  and a miss report); it has not yet been through a flow run, and cl05
+  was built before it.
 - **Clean checkout, base, earlier machines** (`runs/route.rst`, sections
   10 and 11): cl03 routed every pass clean and gave **SIGNOFF PASS** on
   its base twice, soc01 and soc02 (setup +23.4 ps at SS, hold +4.1 ps at
