@@ -157,8 +157,9 @@ Closed:
 - CI (`.ci/run`, the test command `make ci`) passes from a fresh clone with
   an empty HOME in about 6 minutes on commits d6148da and 76dbee1, run beside the
   clean-checkout flow cl01, on commit 90cbc8c, run beside cl05's
-  synthesis (its time was not kept), and on commit 04d3936 in 12.3
-  minutes beside cl05's fourth fix pass on twelve threads.
+  synthesis (its time was not kept), on commit 04d3936 in 12.3 minutes
+  and on commit c54da12 in 13.5 minutes, both beside cl05's fourth fix
+  pass on twelve threads.
 
 Open:
 - **Clock insertion and skew**: `clk` 374.3 ps and 93.7 ps of skew at SS
