@@ -112,6 +112,10 @@ cl05   63a8134  clean flow   4, post-route   -51.6   -203.9  -14.2   0         0
 cl05   63a8134  clean flow   4, fix          -1.7    -1.7    -46.4   0         0      69,861      route.rst
 cl05   63a8134  clean flow   4, fix2         +9.7    0       -14.1   0         0      69,936      route.rst
 cl05   63a8134  clean flow   4, fix3         +26.0   0       -3.7    0         0      70,122      route.rst
+cl06   9751f2a  clean flow   4, post-route   -51.6   -203.9  -14.2   0         0      69,486      route.rst
+cl06   9751f2a  clean flow   4, fix          -1.7    -1.7    -46.4   0         0      69,861      route.rst
+cl06   9751f2a  clean flow   4, fix2         +9.7    0       -14.1   0         0      69,936      route.rst
+cl06   9751f2a  clean flow   4, fix3         +22.3   0       +8.1    0         0      70,122      route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -184,6 +188,9 @@ own, which routed clean and left hold at FF at -9.3 ps, so no sign-off run
 was made on it (route.rst, section 11). The machine was replaced again
 before its figures could be signed off or its reports kept. cl05 is the
 clean checkout of commit 63a8134 on the third machine, with the fourth
-fix pass (route.rst, section 12). sc07 flushed all eight chains of r02 with
+fix pass (route.rst, section 12); the end of its session stopped it in
+the fourth pass. cl06 continues that checkout with commit 9751f2a, whose
+failed route of changes is routed again in a session of its own
+(route.rst, section 13). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

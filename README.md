@@ -28,40 +28,31 @@ on twelve threads up to the start of its fourth fix pass (13:05 to 19:05
 UTC), and the tapeout ECO with its sign-off takes about two more, so a clean `make signoff` of both configurations has not fitted
 into one session since.
 
-- **Clean checkout, base, this machine** (cl05, commit 63a8134,
-  `runs/route.rst`, section 12): every stage to the global route repeated
-  cl04's to the figure, and every stage to the third fix pass routed
-  clean. The third pass's route of its changes met DRT-1231 on the same
-  scan pin as in cl04 and tr05
-  (`g_lane[2].u_lane.u_filter.g_queue[2].pattern_q[1]_reg/SI`), stood at
-  186 violations and handed over to the route of every net in its own
-  session, which routed clean but moved hold at FF from the repair's +8.4
-  ps to **-3.7 ps** on one endpoint (setup +26.0 ps at SS). The fourth
-  pass (`make fix4`, added in commit 63a8134 for this case) repaired 17
-  hold endpoints, but its own route of changes met DRT-1231 too, on
-  another pin (`g_lane[0].u_lane.response_data[38]_reg/SE`), in its
-  second iteration, stood at 65 violations and handed over to the route
-  of every net, which will move hold again; it was still routing when
-  this was written, and the
-  run goes on to the final stage and then to `make signoff
-  SIGNOFF_FLAGS=--record` on that checkout, whose results were not read
-  in this session.
+- **Clean checkout, base, this machine** (cl06, commit 9751f2a,
+  `runs/route.rst`, section 13): the machine survived the last session,
+  and cl06 continues cl05's checkout (commit 63a8134, section 12) from
+  the post-route stage. The post-route stage and the first two fix passes
+  repeated cl05's to the figure. The third pass's route of its changes
+  met DRT-1231 on the same scan pin as cl04, cl05 and tr05
+  (`g_lane[2].u_lane.u_filter.g_queue[2].pattern_q[1]_reg/SI`) and stood
+  at 186 violations; the route of those changes in a session of its own
+  (476 nets, every other wire kept) then ended clean in six iterations,
+  and hold at FF stayed at **+8.1 ps** (setup +22.3 ps at SS, no register
+  clock pin over 60 ps at SS), where cl05's route of every net had left
+  -3.7 ps. The fourth pass, the final stage and `make signoff
+  SIGNOFF_FLAGS=--record` follow in the same run; their results are
+  given below only once read.
 - **Cause of the failed releases**: the detailed router's route of
   changes loses a pin's access point (DRT-1231) on a pin that the repair
   did not touch, and from then on mends nothing in that session; the
-  route of every net that then follows redraws the clock nets and moves
+  route of every net that then followed redrew the clock nets and moved
   hold at FF by 12 to 22 ps (cl04b: +8.1 to -9.3 ps; cl05: +8.4 to -3.7
-  ps), past the repair's 8 ps margin. The route of every net in a fresh
-  session, which fixed the stall (tr07), therefore does not by itself give
-  a hold-clean base. The flow now first routes the changes again in a
-  session of its own that keeps every other wire, with the touched nets,
-  the nets of the pins that DRT-1231 names and the nets of the miss
-  report routed again (`route_changes_read_back` in
-  `flow/incremental.tcl`), as `signoff help closing` describes for an
-  ECO, and routes every net only when that fails. Only its choice of nets
-  has been run (on cl05's third pass's database, against a DRT-1231 line
-  and a miss report); it has not yet been through a flow run, and cl05
-  was built before it.
+  ps), past the repair's 8 ps margin. The flow now first routes the
+  touched nets, the nets of the pins that DRT-1231 names and the nets of
+  the miss report again in a session of its own that keeps every other
+  wire (`route_changes_read_back` in `flow/incremental.tcl`), as
+  `signoff help closing` describes for an ECO, and routes every net only
+  when that fails; in cl06's third pass it routed clean and kept hold.
 - **Clean checkout, base, earlier machines** (`runs/route.rst`, sections
   10 and 11): cl03 routed every pass clean and gave **SIGNOFF PASS** on
   its base twice, soc01 and soc02 (setup +23.4 ps at SS, hold +4.1 ps at
@@ -115,8 +106,8 @@ of 43c368f and f14 of db2db03, the sign-off run so09 and the own checks on
 f14); the tapeout database's from the ECO runs e07 (commit 0078702) and e08
 with its sign-off run soe03 and its own checks (commit a30c28c); the clean
 checkouts cl01 from commit d34b759, cl03 from commits fbdee31 and 3a952b0,
-cl04 from commit 34fd2f0, cl04b from commit fd86f10 and cl05 from commit
-63a8134. The testbench, coverage and mutant figures
+cl04 from commit 34fd2f0, cl04b from commit fd86f10, cl05 from commit
+63a8134 and cl06 from commit 9751f2a. The testbench, coverage and mutant figures
 come from so09 and soe03, and mx01 (commit ae0f3e3).
 
 Closed:
