@@ -13,19 +13,19 @@ pme,bench_slow_ingress_completion_latency_max,21
 pme,bench_slow_ingress_record_latency_from_last_byte_max,20
 pme,bench_slow_ingress_record_latency_max,20
 pme,bench_slow_ingress_record_latency_min,10
-pme,cell_area_um2,10494.2
+pme,cell_area_um2,10523.6
 pme,core_area_um2,58219.9
 pme,die_area_um2,60381.5
 pme,excepted_endpoints,8
 pme,exceptions,8
-pme,hold_slack_ns,0.00071
+pme,hold_slack_ns,0.008083
 pme,max_delays_ns,1
 pme,period_ns,1.111
-pme,power_mw,59.2761
-pme,setup_slack_ns,0.016771
+pme,power_mw,59.3076
+pme,setup_slack_ns,0.024835
 pme,synth_cells,45758
-pme,timed_endpoints,50676
-pme,wire_length_um,807082
+pme,timed_endpoints,50674
+pme,wire_length_um,811358
 pme_eco,bench_chain_completion_latency_max,18
 pme_eco,bench_chain_record_latency_from_last_byte_max,174
 pme_eco,bench_chain_record_latency_max,20

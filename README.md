@@ -20,28 +20,35 @@ and `integration.rst`.
 
 ## Status
 
-Release 1.0 has **not** been made, and no database of the current commit
-is signed off. The build machine has been replaced twice between sessions,
-each time with every build folder, so each session has had to run the
-whole flow again from a clean checkout; in cl05 the flow took six hours
-on twelve threads up to the start of its fourth fix pass (13:05 to 19:05
-UTC), and the tapeout ECO with its sign-off takes about two more, so a clean `make signoff` of both configurations has not fitted
-into one session since.
+Release 1.0 has **not** been made. The base database of a clean
+checkout is signed off: `make THREADS=12 signoff SIGNOFF_FLAGS=--record`
+in the clean checkout cl06 (flow of commit 9751f2a) gave **SIGNOFF PASS
+pme: 28 passed** (run soc03, `runs/route.rst`, section 13), with setup
++24.8 ps at SS and hold +8.1 ps at FF. Its own checks pass except the
+clock tree (`clk` insertion and skew, below). The tapeout ECO and its
+sign-off run in the same `make signoff`; their results are given below
+only once read. The build machine was replaced twice between earlier
+sessions, each time with every build folder; from a clean checkout the
+flow takes about six and a half hours on twelve threads to the base's
+final database (cl05's stages to the route, 127 minutes, then cl06's
+post-route stage to its final stage, 272 minutes), and the tapeout ECO
+with its sign-off about two more.
 
 - **Clean checkout, base, this machine** (cl06, commit 9751f2a,
-  `runs/route.rst`, section 13): the machine survived the last session,
-  and cl06 continues cl05's checkout (commit 63a8134, section 12) from
-  the post-route stage. The post-route stage and the first two fix passes
+  `runs/route.rst`, section 13): the machine survived, and cl06
+  continues cl05's checkout (commit 63a8134, section 12) from the
+  post-route stage. The post-route stage and the first two fix passes
   repeated cl05's to the figure. The third pass's route of its changes
   met DRT-1231 on the same scan pin as cl04, cl05 and tr05
   (`g_lane[2].u_lane.u_filter.g_queue[2].pattern_q[1]_reg/SI`) and stood
   at 186 violations; the route of those changes in a session of its own
   (476 nets, every other wire kept) then ended clean in six iterations,
-  and hold at FF stayed at **+8.1 ps** (setup +22.3 ps at SS, no register
-  clock pin over 60 ps at SS), where cl05's route of every net had left
-  -3.7 ps. The fourth pass, the final stage and `make signoff
-  SIGNOFF_FLAGS=--record` follow in the same run; their results are
-  given below only once read.
+  and hold at FF stayed at +8.1 ps, where cl05's route of every net had
+  left -3.7 ps. The fourth pass routed its 33 nets clean. The sign-off
+  run soc03 on its final database: SIGNOFF PASS, setup +24.8 ps at SS,
+  hold +8.1 ps at FF (+16.4 TT, +27.9 SS), worst transition 137.0 ps,
+  clock pin slew 54.3 ps at TT, static drop 2.36% VDD and 2.39% VSS,
+  70,131 cells.
 - **Cause of the failed releases**: the detailed router's route of
   changes loses a pin's access point (DRT-1231) on a pin that the repair
   did not touch, and from then on mends nothing in that session; the
@@ -118,9 +125,11 @@ Closed:
   99.57% of branches).
 - Every stage from the RTL to the GDS by `make`, on the frozen outline, with
   the ingress pins in bus order along the west edge.
-- The base database: SIGNOFF PASS in so09 on f14, with routing, DRC and
-  LVS clean, setup +16.8 ps at SS, hold at SS, TT and FF in both modes
-  (+0.7 ps at FF), no pin over 150 ps (worst 123.5 ps) and fanout met.
+- The base database from a clean checkout: SIGNOFF PASS in soc03 on
+  cl06's final database (`make signoff`, flow of commit 9751f2a), with
+  routing, DRC and LVS clean, setup +24.8 ps at SS, hold at SS, TT and FF
+  in both modes (+8.1 ps at FF), no pin over 150 ps (worst 137.0 ps) and
+  fanout met. The main build's f14 passed too (so09).
 - The tapeout database: SIGNOFF PASS in soe03 on e08 at the tapeout
   limits, with hold +6.1 ps at FF at 10 ps of uncertainty, no pin over
   100 ps (worst 95.0 ps), the `frozen` check against the base, and 252
@@ -129,7 +138,7 @@ Closed:
   buffers 4.96%, scan-sim with no mismatch).
 - Clock tree by region (`runs/clock_tree.rst`, section 5), with slow clock
   nets split by place after routing (design specification, section 4.3):
-  the clock pin slew check passes (55.5 ps at TT, so09), and equivalence
+  the clock pin slew check passes (54.3 ps at TT, soc03), and equivalence
   holds with every gate copy.
 - Scan chains stitched again after the tree by clock domain and branch:
   seven `clk` chains and one `ctrl_clk` chain, 341 lock-up latches on the
@@ -138,7 +147,7 @@ Closed:
 - Power grid with wider M5 straps and 2 um M8 and M9 straps at 12.5 um, and
   bumps modelled as 16 um pads on a 50 um staggered array that reaches every
   edge with both rails (design specification, section 7.4).
-- Fanout, utilization (52.10% at 1.602:1), SLVT share, hold buffer area,
+- Fanout, utilization (52.15% at 1.602:1 on cl06), SLVT share, hold buffer area,
   static IR drop and the die area goal are met.
 - No macro write can happen during a core reset, shown by the four-state
   check, which also sees every idle lane's clock stop.
@@ -153,26 +162,35 @@ Closed:
   pass on twelve threads.
 
 Open:
-- **Clock insertion and skew**: `clk` 374.3 ps and 93.7 ps of skew at SS
-  on f14 (373.0 and 92.6 ps on e08), against 350 and 80 ps, after three
-  tree structures (`runs/clock_tree.rst`, section 5). FF passes (258.3 and
-  66.0 ps), and `ctrl_clk` passes at both corners (325.5 and 232.2 ps).
-  The latest pin is a flop behind the far-load buffer of lane 0's gate
-  copy (f14), whose path also runs through six balancing delay buffers;
-  on f13 it was a reset synchroniser (371.4 ps). The ECO may only resize
-  clock cells in place, which cannot take 23 ps out of those paths; the
-  balance target of the base flow has to change.
+- **Clock insertion and skew**: `clk` 387.4 ps and 107.5 ps of skew at
+  SS on cl06's base (374.3 and 93.7 ps on f14, 373.0 and 92.6 ps on e08),
+  against 350 and 80 ps, after three tree structures
+  (`runs/clock_tree.rst`, section 5). At FF, cl06 reads 271.8 ps and
+  80.8 ps of skew, 0.8 ps over the 80 ps target, where f14 passed (258.3
+  and 66.0 ps); `ctrl_clk` passes at both corners (341.4 and 248.6 ps).
+  On cl06 the latest pin is `g_lane[0].u_lane.u_compare.length_mask_q[30]_reg/CLK`
+  and the earliest `beat_data[29]_reg/CLK`; on f14 the latest was a flop
+  behind the far-load buffer of lane 0's gate copy, whose path also runs
+  through six balancing delay buffers. cl06's path was not analysed. The
+  ECO may only resize clock cells in place, which cannot take 37 ps out of
+  those paths; the balance target of the base flow has to change.
+  `signoff`'s own clock checks (pin slew 54.3 ps at TT, port skew within
+  its bounds) pass.
 - **Release 1.0**: not made. It needs both configurations to pass in one
   `make signoff` from a clean checkout. cl03 got the base through and
   failed the ECO's transition check; cl04 stopped in the third fix pass
   (Status above); cl04b and cl05 reached or neared the final database
   with a hold miss at FF left by the route of every net after a DRT-1231
-  (Status above).
-- **Clean checkouts** (`runs/route.rst`, sections 9 to 12): cl01 and cl02
+  (Status above); cl06 signed its base off (soc03), and its tapeout ECO
+  and that ECO's sign-off were still running when this was written.
+- **Clean checkouts** (`runs/route.rst`, sections 9 to 13): cl01 and cl02
   stopped in the post-route stage (DRT-1231, then a route of changes
   stalled at 712 violations), which commit fbdee31 answered with a route
   of every net; cl03 ran through; cl04 stopped in the third fix pass, and
-  cl04b and cl05 fell back to the route of every net there, as above. The main build's databases f14 and e08 were made stage by stage,
+  cl04b and cl05 fell back to the route of every net there, as above;
+  cl06 routed its changes in a session of its own and ran through. cl06
+  reused cl05's stages to the route, whose inputs its commit left
+  unchanged (the stamps compare content). The main build's databases f14 and e08 were made stage by stage,
   with stamps brought up to date by hand after edits that left the earlier
   stages' results unchanged.
 - **ECO transition repair on the routed wire** (commit d1de7fe): its
@@ -215,75 +233,78 @@ Open:
 
 ## Sign-off
 
-The last whole runs are so09 on the base (`runs/signoff.rst`, section 11)
-and soe03 on the tapeout database (`runs/eco.rst`, section 11), both
-**SIGNOFF PASS** and both with `--record`, which wrote their figures to
-`runs/signoff.csv`. DRC runs on a sample of 124 of the die's 620 windows.
+The last whole run on the base is soc03, on the final database of the
+clean checkout cl06 (`runs/route.rst`, section 13); the last whole run on
+the tapeout database is soe03, on e08 of the main build (`runs/eco.rst`,
+section 11). Both gave **SIGNOFF PASS** with `--record`, which wrote their
+figures to `runs/signoff.csv`. DRC runs on a sample of 124 of the die's
+620 windows.
 
-| Check | Base, so09 | Tapeout, soe03 |
+| Check | Base, soc03 | Tapeout, soe03 |
 |---|---|---|
 | lock, size, placement, structure, design, grid, bench, coverage, crossings, macros, parasitics, corners, gatesim, power, equiv, exceptions, constrained, sdc, rtl, mutants, routing, drc, lvs, goals | pass | pass |
-| slack | pass: setup +16.8 ps SS, hold +0.7 ps FF (5 ps) | pass: setup +15.8 ps SS, hold +6.1 ps FF (10 ps) |
-| electrical | pass: worst 123.5 ps (150 ps) | pass: worst 95.0 ps (100 ps) |
-| clocks | pass: pin slew 55.5 ps at TT | pass: pin slew 55.7 ps at TT |
-| ir | pass: 2.41% | pass: 2.38% VDD, 2.41% VSS |
+| slack | pass: setup +24.8 ps SS, hold +8.1 ps FF (5 ps) | pass: setup +15.8 ps SS, hold +6.1 ps FF (10 ps) |
+| electrical | pass: worst 137.0 ps (150 ps) | pass: worst 95.0 ps (100 ps) |
+| clocks | pass: pin slew 54.3 ps at TT | pass: pin slew 55.7 ps at TT |
+| ir | pass: 2.36% VDD, 2.39% VSS | pass: 2.38% VDD, 2.41% VSS |
 | frozen | N/A | pass: ports, pins, pin order, outline, logic, clock tree, M8 and M9 grid against the base |
 | record | N/A (written) | N/A (written) |
 | antenna, rebuilt, levels, faults | N/A | N/A |
 
 The release runs rel01 (`signoff run signoff/pme.toml --release`) and
-rel02 (`signoff run signoff/pme_eco.toml --release`) on the same
-databases, commit 3fef299, gave `SIGNOFF PASS pme: 29 passed` and
+rel02 (`signoff run signoff/pme_eco.toml --release`) were made on the
+main build's f14 and e08, commit 3fef299, not on soc03's database; they gave `SIGNOFF PASS pme: 29 passed` and
 `SIGNOFF PASS pme_eco: 30 passed`, the record check comparing each run's
 figures with `runs/signoff.csv`.
 
 ## Targets and measured results
 
 The targets of the requirements are listed below against the measured
-figures of both databases. "f14" is the base's third fix run and "so09"
-the whole sign-off run on it; "e08" is the tapeout ECO and "soe03" its
-whole sign-off run; the own checks are the `make` targets of the next
-table (on the tapeout database, `make own-checks-eco`). The tapeout
-database is checked at the tapeout limits (hold uncertainty 10 ps,
-transition 100 ps).
+figures of both databases. "cl06" is the clean checkout's base flow and
+"soc03" the whole sign-off run on its final database; "e08" is the
+tapeout ECO of the main build (on its base f14) and "soe03" its whole
+sign-off run; the own checks are the `make` targets of the next table
+(on the tapeout database, `make own-checks-eco`). The tapeout database is
+checked at the tapeout limits (hold uncertainty 10 ps, transition 100 ps).
 
 | Target | Limit | Base database | Tapeout database | Runs | State |
 |---|---|---|---|---|---|
-| Core clock | 900 MHz (1,111 ps) | setup WNS +16.8 ps | +15.8 ps | so09, soe03 | met |
-| Control clock | 450 MHz | timed in the same run | timed | so09, soe03 | met |
-| Scan shift | 100 MHz | setup WNS +797.5 ps at SS | +797.5 ps | so09, soe03 | met |
-| Hold | 5 ps uncertainty, 10 ps for tapeout | +0.7 ps FF, +14.2 TT, +21.9 SS | +6.1 ps FF, +9.5 TT, +16.6 SS | so09, soe03 | met |
-| Max transition | 150 ps, 100 ps for tapeout | worst 123.5 ps at SS | worst 95.0 ps at SS | so09, soe03 | met |
-| Max fanout | 24 | worst 24 | worst 24 | so09, soe03 | met |
-| Clock pin slew | 60 ps at TT | 55.5 ps | 55.7 ps | so09, soe03 | met |
-| Routing, DRC, LVS | clean | pass | pass | so09, soe03 | met |
-| Port budgets | 450 / 500 / 550 / 1,000 ps | sdc and constrained checks pass | pass | so09, soe03 | met |
+| Core clock | 900 MHz (1,111 ps) | setup WNS +24.8 ps | +15.8 ps | soc03, soe03 | met |
+| Control clock | 450 MHz | timed in the same run | timed | soc03, soe03 | met |
+| Scan shift | 100 MHz | setup WNS +798.1 ps at SS | +797.5 ps | soc03, soe03 | met |
+| Hold | 5 ps uncertainty, 10 ps for tapeout | +8.1 ps FF, +16.4 TT, +27.9 SS | +6.1 ps FF, +9.5 TT, +16.6 SS | soc03, soe03 | met |
+| Max transition | 150 ps, 100 ps for tapeout | worst 137.0 ps at SS | worst 95.0 ps at SS | soc03, soe03 | met |
+| Max fanout | 24 | worst 24 | worst 24 | soc03, soe03 | met |
+| Clock pin slew | 60 ps at TT | 54.3 ps | 55.7 ps | soc03, soe03 | met |
+| Routing, DRC, LVS | clean | pass | pass | soc03, soe03 | met |
+| Port budgets | 450 / 500 / 550 / 1,000 ps | sdc and constrained checks pass | pass | soc03, soe03 | met |
 | ECO disturbance | at most 3% of the base's cells | -- | 252 cells, 0.36% | e08, `check-eco-disturbance` | met |
 | Frozen for the ECO | ports, pins, outline, grid, clock tree | -- | 0 changes | soe03 | met |
-| Clock skew | 80 ps | 93.7 ps SS, 66.0 ps FF | 92.6 ps SS, 65.5 ps FF | f14, e08, `check-clock-tree` | open at SS |
-| Insertion delay | 350 ps (420 ps `ctrl_clk`) | 374.3 ps SS, 258.3 ps FF; `ctrl_clk` 325.5 / 232.2 ps | 373.0 ps SS, 257.8 ps FF; `ctrl_clk` 325.3 / 232.1 ps | f14, e08, `check-clock-tree` | open on `clk` at SS |
-| Utilization, shape | 52% at 1.6:1 | 52.10% at 1.602:1 | 52.15% at 1.602:1 | f14, e08, `check-utilization` | met |
-| Die area goal | 59,000 to 60,400 um2 | 60,381 um2 | 60,381 um2 | so09, soe03 | met |
-| Placed cells | about 50,000 (3 to 5 lanes) | 59,013 placed, 69,859 after the fix stages | 70,071 | p05, f14, e08 | above, see record |
-| SLVT share | at most 28% | 3.15% of cells | 3.14% | f14, e08, `check-vt` | met |
-| Hold buffers | under 8% of cell area | 4.95% (7,031 buffers) | 4.96% (7,059) | f14, e08, `check-hold-buffers` | met |
-| Static IR drop | 3% per rail | 2.41% | 2.41% | so09, soe03 | met |
-| Throughput | 1.5 bytes per cycle per lane | 2.013 (lowest lane) | same RTL and bench | so09 bench | met |
-| Power | workload figure | 59.3 mW | 59.3 mW | so09, soe03 | reported |
+| Clock skew | 80 ps | 107.5 ps SS, 80.8 ps FF | 92.6 ps SS, 65.5 ps FF | cl06, e08, `check-clock-tree` | open at SS, and at FF on cl06 |
+| Insertion delay | 350 ps (420 ps `ctrl_clk`) | 387.4 ps SS, 271.8 ps FF; `ctrl_clk` 341.4 / 248.6 ps | 373.0 ps SS, 257.8 ps FF; `ctrl_clk` 325.3 / 232.1 ps | cl06, e08, `check-clock-tree` | open on `clk` at SS |
+| Utilization, shape | 52% at 1.6:1 | 52.15% at 1.602:1 | 52.15% at 1.602:1 | cl06, e08, `check-utilization` | met |
+| Die area goal | 59,000 to 60,400 um2 | 60,381 um2 | 60,381 um2 | soc03, soe03 | met |
+| Placed cells | about 50,000 (3 to 5 lanes) | 59,013 placed, 70,131 after the fix stages | 70,071 | p05, cl06, e08 | above, see record |
+| SLVT share | at most 28% | 3.20% of cells | 3.14% | cl06, e08, `check-vt` | met |
+| Hold buffers | under 8% of cell area | 4.99% (7,108 buffers) | 4.96% (7,059) | cl06, e08, `check-hold-buffers` | met |
+| Static IR drop | 3% per rail | 2.36% VDD, 2.39% VSS | 2.41% | soc03, soe03 | met |
+| Throughput | 1.5 bytes per cycle per lane | 2.013 (lowest lane) | same RTL and bench | soc03 bench | met |
+| Power | workload figure | 59.3 mW | 59.3 mW | soc03, soe03 | reported |
 
 The own checks cover the targets that `signoff` does not measure. Each is
 seen to fail on its bad input (`make check-scripts-fail`, run on commit
-e6a47fd). Their results on the fix run f14 (`make own-checks` on the
-final database of commit db2db03) and on the tapeout database e08 (`make
-own-checks-eco`, commit a30c28c) are listed below.
+e6a47fd). Their results on the clean checkout's base cl06 (`make
+own-checks` inside `make signoff`, flow of commit 9751f2a) and on the
+tapeout database e08 (`make own-checks-eco`, commit a30c28c) are listed
+below.
 
-| Check | Script | Result on f14 | Result on e08 | State |
+| Check | Script | Result on cl06 | Result on e08 | State |
 |---|---|---|---|---|
-| `check-utilization` | `scripts/utilization.tcl` | 52.10% at 1.602:1 | 52.15% at 1.602:1 | pass, within its band of 1 point |
-| `check-vt` | `scripts/vt_share.tcl` | SLVT 3.15% of cells | 3.14% | pass |
-| `check-hold-buffers` | `scripts/hold_buffers.tcl` | 4.95% of cell area (7,031 buffers) | 4.96% (7,059) | pass |
-| `check-clock-tree` | `scripts/clock_tree.tcl` | `clk` 374.3 ps, skew 93.7 ps at SS; 258.3 ps, 66.0 ps at FF; `ctrl_clk` 325.5 / 232.2 ps | `clk` 373.0 ps, 92.6 ps at SS; 257.8 ps, 65.5 ps at FF; `ctrl_clk` 325.3 / 232.1 ps | fail at SS |
-| `check-xprop` | `scripts/xprop.sh` | no unknown output after reset, tables unchanged across core resets, idle lane clocks stopped | RTL check, not run again | pass |
+| `check-utilization` | `scripts/utilization.tcl` | 52.15% at 1.602:1 | 52.15% at 1.602:1 | pass, within its band of 1 point |
+| `check-vt` | `scripts/vt_share.tcl` | SLVT 3.20% of cells | 3.14% | pass |
+| `check-hold-buffers` | `scripts/hold_buffers.tcl` | 4.99% of cell area (7,108 buffers) | 4.96% (7,059) | pass |
+| `check-clock-tree` | `scripts/clock_tree.tcl` | `clk` 387.4 ps, skew 107.5 ps at SS; 271.8 ps, 80.8 ps at FF; `ctrl_clk` 341.4 / 248.6 ps | `clk` 373.0 ps, 92.6 ps at SS; 257.8 ps, 65.5 ps at FF; `ctrl_clk` 325.3 / 232.1 ps | fail at SS (and at FF on cl06) |
+| `check-xprop` | `scripts/xprop.sh` | no unknown output after reset, no table word changed across core resets, no macro write during reset, idle lane clocks stopped | RTL check, not run again | pass |
 | `scan-sim` | `scripts/scan_sim.sh` | 11,316 flops and 341 lock-up latches on eight chains, no mismatch with the resets released or held low | the same, no mismatch | pass |
 | `check-power-sources` | `scripts/bump_sources.tcl` | 24 VDD and 28 VSS bumps, 210 and 245 feed points, file equal to the grid's | grid frozen, not run again | pass |
 | `check-eco-disturbance` | `scripts/eco_disturbance.tcl` | -- | 212 added, 40 resized, 14 moved; 0.36% of 69,859; hold buffers 1 loop, 11 crossbar, 16 other | pass |
