@@ -33,6 +33,15 @@ if {$eco_pass == 1} {
 
 read_db $input_db
 source flow/parasitics.tcl
+
+# A routed database keeps the global route guides of its last route, and
+# with guides present the resizer builds its trees from them. A net that
+# the hold repair has changed then no longer matches its guides: in cl06's
+# ECO the design repair after the hold buffers stopped with RSZ-0074 on
+# such a net (run record of the ECO, section 15). The guides are removed,
+# so that changed nets are estimated from their placement as below; the
+# route of the changes draws new ones for every net.
+foreach net [[ord::get_db_block] getNets] { $net clearGuides }
 set ::clock_tree_built 1
 read_sdc $sdc_func
 read_sdc $tapeout_sdc

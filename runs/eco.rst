@@ -684,3 +684,31 @@ the same session came down to 252 and stood there too, and the pass failed
 net now runs in a session of its own (run record of the route, section
 11). Whether the repair on the routed wire mends the net across the
 candidate table is therefore not yet known from a routed result.
+
+15. The clean checkout's ECO on cl06 (stopped on RSZ-0074)
+===========================================================
+
+``make THREADS=12 signoff SIGNOFF_FLAGS=--record`` in the clean checkout
+cl06 (commit 9751f2a) started the ECO on the signed-off base (soc03,
+run record of the route, section 13). Its first pass repaired 23 slew
+misses and 26 hold endpoints in func (none in shift), and the design
+repair after the hold buffers then stopped the stage:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 26 hold buffers.
+   [INFO RSZ-0033] No hold violations found.
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_54935_/Y' and net '_23061_' at grid (52155, 33915): found route to 1 pins, expected 2
+   Error: eco.tcl, 165 RSZ-0074
+
+cl06's final database holds global route guides on 72,144 of its 72,158
+nets (its fourth pass routed its changes in its own session, after a
+global route of every net), and an OpenROAD session that reads it reports
+``grt::have_routes`` as 1, so the resizer built its trees from those
+guides rather than from placement; net ``_23061_`` (three pins in the
+base) no longer matched its guides once a hold buffer had split it. With
+every net's guides cleared after ``read_db`` the same session reports
+``grt::have_routes`` as 0. ``eco/eco.tcl`` now clears them, so that the
+changed nets are estimated from placement, as its comments always
+assumed; the route of the changes draws new guides. Only the ECO stage's
+inputs changed, so the base's stamps stand.
