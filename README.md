@@ -20,14 +20,19 @@ and `integration.rst`.
 
 ## Status
 
-Release 1.0 has **not** been made. The base database of a clean
-checkout is signed off: `make THREADS=12 signoff SIGNOFF_FLAGS=--record`
-in the clean checkout cl06 (flow of commit 9751f2a) gave **SIGNOFF PASS
-pme: 28 passed** (run soc03, `runs/route.rst`, section 13), with setup
-+24.8 ps at SS and hold +8.1 ps at FF. Its own checks pass except the
-clock tree (`clk` insertion and skew, below). The tapeout ECO and its
-sign-off run in the same `make signoff`; their results are given below
-only once read. The build machine was replaced twice between earlier
+Release 1.0 has **not** been made, and the design is not signed off
+against every target. On the base database of a clean checkout,
+`make THREADS=12 signoff SIGNOFF_FLAGS=--record` in the clean checkout
+cl06 (flow of commit 9751f2a) gave **SIGNOFF PASS pme: 28 passed** (run
+soc03, `runs/route.rst`, section 13), with setup +24.8 ps at SS and hold
++8.1 ps at FF; its own checks passed except the clock tree (`clk`
+insertion and skew, below), and its scan shift simulation was stopped
+before it ended, when the run was restarted for the ECO. The tapeout ECO
+of that run stopped on RSZ-0074 in its first pass (`runs/eco.rst`,
+section 15); commit 7e49cfe clears the base's global route guides in the
+ECO, and `make signoff` was started again in the same checkout at 01:42
+UTC, with the base's stages up to date. Its results are given here only
+once read. The build machine was replaced twice between earlier
 sessions, each time with every build folder; from a clean checkout the
 flow takes about six and a half hours on twelve threads to the base's
 final database (cl05's stages to the route, 127 minutes, then cl06's
@@ -181,8 +186,9 @@ Open:
   failed the ECO's transition check; cl04 stopped in the third fix pass
   (Status above); cl04b and cl05 reached or neared the final database
   with a hold miss at FF left by the route of every net after a DRT-1231
-  (Status above); cl06 signed its base off (soc03), and its tapeout ECO
-  and that ECO's sign-off were still running when this was written.
+  (Status above); cl06's base passed `signoff` (soc03), and its tapeout
+  ECO stopped on RSZ-0074 (`runs/eco.rst`, section 15), was mended in
+  commit 7e49cfe and is running again.
 - **Clean checkouts** (`runs/route.rst`, sections 9 to 13): cl01 and cl02
   stopped in the post-route stage (DRT-1231, then a route of changes
   stalled at 712 violations), which commit fbdee31 answered with a route
@@ -305,7 +311,7 @@ below.
 | `check-hold-buffers` | `scripts/hold_buffers.tcl` | 4.99% of cell area (7,108 buffers) | 4.96% (7,059) | pass |
 | `check-clock-tree` | `scripts/clock_tree.tcl` | `clk` 387.4 ps, skew 107.5 ps at SS; 271.8 ps, 80.8 ps at FF; `ctrl_clk` 341.4 / 248.6 ps | `clk` 373.0 ps, 92.6 ps at SS; 257.8 ps, 65.5 ps at FF; `ctrl_clk` 325.3 / 232.1 ps | fail at SS (and at FF on cl06) |
 | `check-xprop` | `scripts/xprop.sh` | no unknown output after reset, no table word changed across core resets, no macro write during reset, idle lane clocks stopped | RTL check, not run again | pass |
-| `scan-sim` | `scripts/scan_sim.sh` | 11,316 flops and 341 lock-up latches on eight chains, no mismatch with the resets released or held low | the same, no mismatch | pass |
+| `scan-sim` | `scripts/scan_sim.sh` | 11,316 flops and 341 lock-up latches on eight chains; the flush was stopped before its result when the run was restarted, so no result on cl06 yet (on f14: no mismatch with the resets released or held low) | no mismatch | pass on f14 and e08; open on cl06 |
 | `check-power-sources` | `scripts/bump_sources.tcl` | 24 VDD and 28 VSS bumps, 210 and 245 feed points, file equal to the grid's | grid frozen, not run again | pass |
 | `check-eco-disturbance` | `scripts/eco_disturbance.tcl` | -- | 212 added, 40 resized, 14 moved; 0.36% of 69,859; hold buffers 1 loop, 11 crossbar, 16 other | pass |
 
