@@ -712,3 +712,13 @@ every net's guides cleared after ``read_db`` the same session reports
 changed nets are estimated from placement, as its comments always
 assumed; the route of the changes draws new guides. Only the ECO stage's
 inputs changed, so the base's stamps stand.
+
+The first run again with the guides cleared stopped on the same line
+(``Error: eco.tcl, 174 RSZ-0074``, the same pin and net), so the guides
+were not the only source: the resizer probably also builds its trees from
+a net's routed wire, which the hold buffer leaves reaching one of the
+net's two pins. ``eco/eco.tcl`` now also removes the wires of every net
+whose pins the ECO has changed before each repair that follows edits (the
+design repair after the hold repair, the slew repair and the setup
+repair); the route of the changes removes those wires in any case. This
+was not yet run when the record was written.
