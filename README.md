@@ -34,7 +34,7 @@ after the hold buffers, on a net that a hold buffer had split
 (commit 7e49cfe) did not mend it; commit fe69f41 also removes the wires
 of the nets that the ECO changed before each later repair, and the ECO
 with its sign-off run (`make signoff-eco`, then `make own-checks-eco`) was
-started again in the same checkout at 02:03 UTC, beside the base's
+started again in the same checkout at 02:05 UTC, beside the base's
 sign-off run that `make signoff` had started again at 01:42. Their results
 are given here only once read. A release still needs one whole `make
 signoff` of both configurations on the final commit. The build machine was replaced twice between earlier
