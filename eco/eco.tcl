@@ -33,35 +33,6 @@ if {$eco_pass == 1} {
 
 read_db $input_db
 source flow/parasitics.tcl
-
-# A routed database keeps the global route guides of its last route, and
-# with guides present the resizer builds its trees from them. A net that
-# the hold repair has changed then no longer matches its guides: in cl06's
-# ECO the design repair after the hold buffers stopped with RSZ-0074 on
-# such a net (run record of the ECO, section 15). The guides are removed,
-# so that changed nets are estimated from their placement as below; the
-# route of the changes draws new ones for every net.
-foreach net [[ord::get_db_block] getNets] { $net clearGuides }
-
-# Clearing the guides was not enough: the next run stopped on RSZ-0074 on
-# the same net, so the resizer probably also builds its trees from a net's routed
-# wire, which a hold buffer leaves reaching only some of the net's pins.
-# Before each repair that follows edits, every net whose pins changed
-# loses its wires, as the route of the changes would remove them anyway
-# (route_changes in flow/incremental.tcl), and is estimated from placement.
-proc destroy_changed_wires {} {
-    global start_pins
-    set block [ord::get_db_block]
-    set destroyed 0
-    dict for {name pins} [net_pins $block] {
-        if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-    return $destroyed
-}
 set ::clock_tree_built 1
 read_sdc $sdc_func
 read_sdc $tapeout_sdc
@@ -183,7 +154,6 @@ repair_hold_both_modes
 
 # Hold buffers ahead of slow pins can break the slew limit again, and that
 # repair can cost some hold margin in turn.
-puts "eco: [destroy_changed_wires] wires of changed nets removed before the design repair"
 repair_design
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
         -max_buffer_percent $hold_buffer_percent} message]} {
@@ -200,7 +170,6 @@ lappend figures [electrical "eco hold"]
 # Nets that keep their wires keep their extracted slews. Within 15 um of its
 # driver a net is mended by a stronger driver, and farther by a buffer.
 set eco_slew_target 95
-puts "eco: [destroy_changed_wires] wires of changed nets removed before the slew repair"
 set slew_lines [repair_extracted_slew $eco_slew_target 15 3 $label]
 write_report $report_dir/${label}_slew.txt [join $slew_lines \n]
 set slew_edits [llength [lsearch -all -regexp $slew_lines { resized | at \(}]]
@@ -223,7 +192,6 @@ if {$eco_pass > 1 && $slew_edits > 0} {
 # repaired last, by resizing and buffering with func's constraints read. It
 # removes no buffer, since the slew repair's would go with them.
 if {$eco_pass == 1 || $slew_edits > 0} {
-    puts "eco: [destroy_changed_wires] wires of changed nets removed before the setup repair"
     if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
             -skip_buffer_removal} message]} {
         lappend figures [format "%-12s setup repair stopped: %s" $label $message]

@@ -720,5 +720,22 @@ a net's routed wire, which the hold buffer leaves reaching one of the
 net's two pins. ``eco/eco.tcl`` now also removes the wires of every net
 whose pins the ECO has changed before each repair that follows edits (the
 design repair after the hold repair, the slew repair and the setup
-repair); the route of the changes removes those wires in any case. This
-was not yet run when the record was written.
+repair); the route of the changes removes those wires in any case.
+The third run (commit fe69f41, started at 02:05 UTC) stopped on the same
+pin and net, and its new line showed that no wire had been removed:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 26 hold buffers.
+   [INFO RSZ-0033] No hold violations found.
+   eco: 0 wires of changed nets removed before the design repair
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_54935_/Y' and net '_23061_' at grid (52155, 33915): found route to 1 pins, expected 2
+
+So the nets that the hold repair changed had no wires by then, and
+neither the guides nor the wires are the source of the global routes that
+the resizer reads; the cause was not found. Both changes were taken out
+of ``eco/eco.tcl`` again, which is as it was in commit 9751f2a. The ECO
+on cl06's base is blocked on this error. Earlier ECOs on f14 and cl03
+passed the same step; cl06's base differs from them in that its third
+pass's route of changes ran in a session of its own, and its fourth
+pass's global route of every net was made in the stage's own session.
