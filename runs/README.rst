@@ -118,6 +118,7 @@ cl06   9751f2a  clean flow   4, fix2         +9.7    0       -14.1   0         0
 cl06   9751f2a  clean flow   4, fix3         +22.3   0       +8.1    0         0      70,122      route.rst
 cl06   9751f2a  clean flow   4, fix4, final  +21.3   0       +8.1    0         0      70,131      route.rst
 soc03  9751f2a  sign-off     4, on cl06      +24.8   0       +8.1    --        pass   70,131      route.rst
+soc04  7e49cfe  sign-off     4, on cl06      +24.8   0       +8.1    --        pass   70,131      route.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script

@@ -736,6 +736,5 @@ neither the guides nor the wires are the source of the global routes that
 the resizer reads; the cause was not found. Both changes were taken out
 of ``eco/eco.tcl`` again, which is as it was in commit 9751f2a. The ECO
 on cl06's base is blocked on this error. Earlier ECOs on f14 and cl03
-passed the same step; cl06's base differs from them in that its third
-pass's route of changes ran in a session of its own, and its fourth
-pass's global route of every net was made in the stage's own session.
+passed the same step; what in cl06's base or in its 26 hold buffers makes
+the difference was not found.

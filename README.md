@@ -30,13 +30,12 @@ insertion and skew, below), and its scan shift simulation was stopped
 before it ended, when the run was restarted for the ECO. The tapeout ECO
 of that run stopped on RSZ-0074 in its first pass, in the design repair
 after the hold buffers, on a net that a hold buffer had split
-(`runs/eco.rst`, section 15). Clearing the base's global route guides
-(commit 7e49cfe) did not mend it; commit fe69f41 also removes the wires
-of the nets that the ECO changed before each later repair, and the ECO
-with its sign-off run (`make signoff-eco`, then `make own-checks-eco`) was
-started again in the same checkout at 02:05 UTC, beside the base's
-sign-off run that `make signoff` had started again at 01:42. Their results
-are given here only once read. A release still needs one whole `make
+(`runs/eco.rst`, section 15). Two trials against it (clearing the base's
+global route guides, commit 7e49cfe, and removing the changed nets'
+wires, commit fe69f41) stopped on the same net, and were taken out
+again (commit f26275f); the cause was not found, so the ECO on cl06's
+base is blocked and no tapeout database of this flow exists. The
+tapeout column below still gives e08 of the main build (soe03). A release still needs one whole `make
 signoff` of both configurations on the final commit. The build machine was replaced twice between earlier
 sessions, each time with every build folder; from a clean checkout the
 flow takes about six and a half hours on twelve threads to the base's
@@ -192,8 +191,7 @@ Open:
   (Status above); cl04b and cl05 reached or neared the final database
   with a hold miss at FF left by the route of every net after a DRT-1231
   (Status above); cl06's base passed `signoff` (soc03), and its tapeout
-  ECO stopped on RSZ-0074 (`runs/eco.rst`, section 15) and runs again
-  with commit fe69f41, untried when this was written.
+  ECO stops on RSZ-0074 (`runs/eco.rst`, section 15), cause not found.
 - **Clean checkouts** (`runs/route.rst`, sections 9 to 13): cl01 and cl02
   stopped in the post-route stage (DRT-1231, then a route of changes
   stalled at 712 violations), which commit fbdee31 answered with a route
