@@ -738,3 +738,12 @@ of ``eco/eco.tcl`` again, which is as it was in commit 9751f2a. The ECO
 on cl06's base is blocked on this error. Earlier ECOs on f14 and cl03
 passed the same step; what in cl06's base or in its 26 hold buffers makes
 the difference was not found.
+
+A trial in a scratch checkout (not committed), on the same base, printed
+``grt::have_routes`` as 1 just before the design repair that fails, so
+the session holds global routes by then, and with ``estimate_parasitics
+-placement`` run there the design repair passed (``exp: second
+repair_design passed``). Re-estimating every net from placement would
+drop the base's extraction for the nets that the ECO did not change, so
+that is not yet the fix; reading the extraction back over the estimate,
+or estimating only the changed nets, is the next step.

@@ -26,8 +26,8 @@ against every target. On the base database of a clean checkout,
 cl06 (flow of commit 9751f2a) gave **SIGNOFF PASS pme: 28 passed** (run
 soc03, `runs/route.rst`, section 13), with setup +24.8 ps at SS and hold
 +8.1 ps at FF; its own checks passed except the clock tree (`clk`
-insertion and skew, below), and its scan shift simulation was stopped
-before it ended, when the run was restarted for the ECO. The tapeout ECO
+insertion and skew, below), and the scan flush of the repeated run
+(soc04) found no mismatch with the resets released or held low. The tapeout ECO
 of that run stopped on RSZ-0074 in its first pass, in the design repair
 after the hold buffers, on a net that a hold buffer had split
 (`runs/eco.rst`, section 15). Two trials against it (clearing the base's
@@ -314,7 +314,7 @@ below.
 | `check-hold-buffers` | `scripts/hold_buffers.tcl` | 4.99% of cell area (7,108 buffers) | 4.96% (7,059) | pass |
 | `check-clock-tree` | `scripts/clock_tree.tcl` | `clk` 387.4 ps, skew 107.5 ps at SS; 271.8 ps, 80.8 ps at FF; `ctrl_clk` 341.4 / 248.6 ps | `clk` 373.0 ps, 92.6 ps at SS; 257.8 ps, 65.5 ps at FF; `ctrl_clk` 325.3 / 232.1 ps | fail at SS (and at FF on cl06) |
 | `check-xprop` | `scripts/xprop.sh` | no unknown output after reset, no table word changed across core resets, no macro write during reset, idle lane clocks stopped | RTL check, not run again | pass |
-| `scan-sim` | `scripts/scan_sim.sh` | 11,316 flops and 341 lock-up latches on eight chains; the flush was stopped before its result when the run was restarted, so no result on cl06 yet (on f14: no mismatch with the resets released or held low) | no mismatch | pass on f14 and e08; open on cl06 |
+| `scan-sim` | `scripts/scan_sim.sh` | 11,316 flops and 341 lock-up latches on eight chains, no mismatch with the resets released or held low (soc04's `make signoff`) | no mismatch | pass |
 | `check-power-sources` | `scripts/bump_sources.tcl` | 24 VDD and 28 VSS bumps, 210 and 245 feed points, file equal to the grid's | grid frozen, not run again | pass |
 | `check-eco-disturbance` | `scripts/eco_disturbance.tcl` | -- | 212 added, 40 resized, 14 moved; 0.36% of 69,859; hold buffers 1 loop, 11 crossbar, 16 other | pass |
 
