@@ -108,6 +108,23 @@ set eco_hold_margin     6
 set eco_setup_margin    12
 set hold_buffer_percent 1.3
 
+# repair_timing sets the session's parasitics source to detailed routing
+# whenever every net has wires (design_is_routed), as the routed base does.
+# The nets that the ECO edits have no wires until the route of the changes,
+# so the next design repair then builds their trees from global routes that
+# they do not have, and stops (RSZ-0074 on a hold buffer's net in cl06's
+# ECO). The source is set back to placement after each call, so that edited
+# nets are estimated from placement, as the margins above assume; the nets
+# that the ECO leaves keep the base extraction.
+proc eco_repair_timing {args} {
+    set code [catch {repair_timing {*}$args} message]
+    est::set_parasitics_src placement
+    if {$code} {
+        error $message
+    }
+    return $message
+}
+
 # Shift mode holds every gate open and runs ctrl_clk at the clk rate, so some
 # of its hold paths differ from func. Its constraints are read over func's for
 # a hold repair of its own, and func's are read again after it. There the test
@@ -121,7 +138,7 @@ proc repair_hold_both_modes {} {
             read_sdc $tapeout_sdc
             unset_case_analysis [get_ports test_mode]
         }
-        if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+        if {[catch {eco_repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
                 -max_buffer_percent $hold_buffer_percent} message]} {
             if {$message ne "RSZ-0060"} {
                 error $message
@@ -155,7 +172,7 @@ repair_hold_both_modes
 # Hold buffers ahead of slow pins can break the slew limit again, and that
 # repair can cost some hold margin in turn.
 repair_design
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+if {[catch {eco_repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
         -max_buffer_percent $hold_buffer_percent} message]} {
     if {$message ne "RSZ-0060"} {
         error $message
@@ -192,7 +209,7 @@ if {$eco_pass > 1 && $slew_edits > 0} {
 # repaired last, by resizing and buffering with func's constraints read. It
 # removes no buffer, since the slew repair's would go with them.
 if {$eco_pass == 1 || $slew_edits > 0} {
-    if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+    if {[catch {eco_repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
             -skip_buffer_removal} message]} {
         lappend figures [format "%-12s setup repair stopped: %s" $label $message]
     }
