@@ -216,3 +216,51 @@ this way needs a pass of its own after the third fix pass, routed and
 extracted before the final stage, and chain 140 needs its ``rec_tdata``
 branch held back by local delay while the rest of the chain comes in. That
 pass has not been built or routed.
+
+7. The latest sinks of the clean checkout cl06
+==============================================
+
+cl06's final database reads 387.4 ps of ``clk`` insertion and 107.5 ps of
+skew at SS (``make own-checks``, ``check-clock-tree``), later than f14's
+374.3 ps. A scratch session on that database at SS, with the check's own
+extraction (``scripts/clock_trace.tcl``: it reads the
+arrival at every ``clk`` register and macro pin, groups the late ones by
+their leaf driver, and walks the latest, earliest and median sink back to
+the port), gave:
+
+.. code-block:: text
+
+   clk sinks 11317
+     over 340 ps: 678
+     over 350 ps: 449
+     over 360 ps: 358
+     over 370 ps: 11
+     over 380 ps: 10
+   === latest
+      135.1    124.8  clk_column_2                 BUFx24_ASAP7_75t_SL    fo   9
+      155.6    155.4  clk_delay_96                 BUFx4f_ASAP7_75t_SL    fo   1
+      ...      (clk_delay_97 to clk_delay_101, about 14.5 ps each)
+      266.4    257.6  clk_delay_102                BUFx24_ASAP7_75t_SL    fo   4
+      321.3    289.1  u_clocks.g_lane_gate[0].u_lane_gate.u_cell_region5_split2 ICGx8DC_ASAP7_75t_SL   fo   4
+      348.8    348.6  u_clocks.g_lane_gate[0].u_lane_gate.u_cell_region5_split2_far140000 BUFx16f_ASAP7_75t_SL   fo   1
+      371.9    368.7  u_clocks.g_lane_gate[0].u_lane_gate.u_cell_region5_split2_far139817 BUFx16f_ASAP7_75t_SL   fo   3
+      387.4    387.2  lane0_5_leaf6_split3         BUFx12f_ASAP7_75t_SL   fo   3
+   === earliest
+      130.3    119.6  clk_hub                      BUFx16f_ASAP7_75t_SL   fo   3
+      164.0    155.7  clk_column_0                 BUFx16f_ASAP7_75t_SL   fo   9
+      ...      (clk_delay_1 to clk_delay_3, clk_delay_178)
+      258.1    251.7  clk_free_0                   BUFx24_ASAP7_75t_SL    fo   8
+      279.9    279.2  clk_free_0_leaf7             BUFx12f_ASAP7_75t_SL   fo  11
+
+(first column: arrival at the cell's input pin in ps; second: at its
+output.) The ten sinks over 380 ps all hang below the two far-load
+buffers of lane 0's gate copy ``region5_split2``, on chain 102, which the
+fix passes add for the clock pin slew (section 6); without them the latest
+sink would be near 370 ps. The other 439 sinks over 350 ps lie below the
+leaves of ``clk_free_5`` and ``clk_free_6`` (chain 140, which clocks the
+``rec_tdata`` registers) and of lane 0's and lane 3's gate copies on the
+long chains, as on f14. The cause is the same as in section 6: the
+balancing delay chains are sized by the tree stage from placement
+estimates, and the far-load buffers that the fix passes add later lengthen
+one branch by about 50 ps. The miss stands in ``signoff/pending`` with this
+cause.
