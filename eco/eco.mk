@@ -37,7 +37,7 @@ define eco_timing
 endef
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/before.txt $(ECO_DIR)/reports/after.txt
-	@cat $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/reports/eco2.txt $(ECO_DIR)/reports/eco3.txt $(ECO_DIR)/reports/eco4.txt \
+	@cat $(ECO_DIR)/reports/eco.txt $(ECO_DIR)/reports/eco2.txt $(ECO_DIR)/reports/eco3.txt $(ECO_DIR)/reports/eco4.txt $(ECO_DIR)/reports/eco5.txt \
 	    $(ECO_DIR)/reports/before.txt \
 	    $(ECO_DIR)/reports/after.txt
 
@@ -76,12 +76,22 @@ $(ECO_DIR)/pass3.odb: $(ECO_DIR)/route3.odb eco/finish.tcl
 $(ECO_DIR)/route4.odb: $(ECO_DIR)/pass3.odb eco/eco.tcl eco/slew_repair.tcl
 	$(call eco_openroad,eco4,ECO_PASS=4,eco/eco.tcl)
 
+# A fifth pass mends what the slew repair cannot (eco/far_loads.tcl): a far
+# load of a net that a repair buffer already drives, and a clock net whose
+# driver is the strongest of its kind. In cl07 the fourth pass's route left
+# a test enable at 100.9 ps and a clock buffer's input at 104.4 ps.
+$(ECO_DIR)/pass4.odb: $(ECO_DIR)/route4.odb eco/finish.tcl
+	$(call eco_openroad,finish_pass4,FINISH_IN=route4 FINISH_OUT=pass4,eco/finish.tcl)
+
+$(ECO_DIR)/route5.odb: $(ECO_DIR)/pass4.odb eco/far_loads.tcl eco/slew_repair.tcl
+	$(call eco_openroad,eco5,,eco/far_loads.tcl)
+
 # ----------------------------------------------------------------------------
 # Fill, extraction and GDS
 # ----------------------------------------------------------------------------
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/route4.odb eco/finish.tcl
-	$(call eco_openroad,finish,FINISH_IN=route4 FINISH_OUT=final,eco/finish.tcl)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/route5.odb eco/finish.tcl
+	$(call eco_openroad,finish,FINISH_IN=route5 FINISH_OUT=final,eco/finish.tcl)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 	$(KLAYOUT) -rd views=$(ECO_DIR)/final.views -rd in_def=$(ECO_DIR)/final.def -rd out_gds=$@ -rd top=pme \
