@@ -119,6 +119,9 @@ cl06   9751f2a  clean flow   4, fix3         +22.3   0       +8.1    0         0
 cl06   9751f2a  clean flow   4, fix4, final  +21.3   0       +8.1    0         0      70,131      route.rst
 soc03  9751f2a  sign-off     4, on cl06      +24.8   0       +8.1    --        pass   70,131      route.rst
 soc04  7e49cfe  sign-off     4, on cl06      +24.8   0       +8.1    --        pass   70,131      route.rst
+soc05  02492a0  sign-off     4, on cl06      +24.8   0       +8.1    --        pass   70,131      eco.rst
+cl07   02492a0  ECO          4, on cl06      +23.1   0       +6.0    0         0      70,327      eco.rst
+soce2  02492a0  ECO sign-off 4, on cl07      +26.0   0       +6.0    --        fail   70,327      eco.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -194,6 +197,9 @@ clean checkout of commit 63a8134 on the third machine, with the fourth
 fix pass (route.rst, section 12); the end of its session stopped it in
 the fourth pass. cl06 continues that checkout with commit 9751f2a, whose
 failed route of changes is routed again in a session of its own
-(route.rst, section 13). sc07 flushed all eight chains of r02 with
+(route.rst, section 13). soc05 is the base's sign-off run of cl07, the
+same checkout pulled to commit 02492a0, whose ECO (cl07) then ran its four
+passes through; its sign-off run soce2 failed its ``electrical`` check on
+two pins over 100 ps (eco.rst, section 16). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

@@ -747,3 +747,108 @@ repair_design passed``). Re-estimating every net from placement would
 drop the base's extraction for the nets that the ECO did not change, so
 that is not yet the fix; reading the extraction back over the estimate,
 or estimating only the changed nets, is the next step.
+
+16. The cause of RSZ-0074, and the ECO on cl06 (cl07)
+=====================================================
+
+The cause is in OpenROAD's ``repair_timing`` command itself: its Tcl body
+sets the session's parasitics source to detailed routing whenever every
+net of the design has wires,
+
+.. code-block:: tcl
+
+   if { [design_is_routed] } {
+     est::set_parasitics_src "detailed_routing"
+   }
+
+and the resizer then builds a net with a wire from that wire, and any other
+net from the global router's routes. cl06's base has a wire on every net
+(its last pass routed its changes in a session of its own), so after the
+hold repair the design repair met the hold buffer's new net ``_23061_``,
+which has no wire and no route of its own, and stopped on RSZ-0074. Why
+the ECOs on f14 and cl03 passed the same step was not checked; the likely
+reason is that their bases left some net without a wire, so that
+``design_is_routed`` was false there and the source stayed on placement. Neither the guides nor the wires that the two trials
+removed were the source, which is why both stopped on the same net; the
+scratch trial passed because ``estimate_parasitics -placement`` sets the
+source back to placement.
+
+``eco/eco.tcl`` now calls ``repair_timing`` through ``eco_repair_timing``,
+which sets the source back to placement after each call (commit 02492a0).
+The base's extraction is kept for every net that the ECO leaves, as
+before, and only the edited nets are estimated from placement, as the
+repair margins assume.
+
+cl07 is ``make THREADS=12 signoff SIGNOFF_FLAGS=--record`` in the clean
+checkout of cl06, pulled to that commit. Only the ECO stage's inputs had
+changed, so the base's stages stood, and the base's sign-off run soc05
+gave **SIGNOFF PASS pme: 28 passed** again, with soc03's figures. The
+ECO's four passes ran through:
+
+.. code-block:: text
+
+   eco start    ff  setup wns    170.0  tns        0.0  hold wns      3.1  tns        0.0
+   eco start    slew over limit    51  worst  137.0 ps  capacitance 0  fanout 0
+   eco func hold ff  setup wns    170.0  tns        0.0  hold wns      6.0  tns        0.0
+   eco          slew repair over 95 ps: 41 drivers resized, 145 buffers, 0 nets left
+   eco          changed before legalisation 212 of 70131 cells, 0.30%
+   eco          drc 0  wire length 812391 um  vias 826412
+   eco          step route              28.0 min  peak  21.6 GB
+   eco2 start   slew over limit    10  worst  149.6 ps  capacitance 0  fanout 0
+   eco2         slew repair over 95 ps: 2 drivers resized, 16 buffers, 0 nets left
+   eco2         drc 0  wire length 812576 um  vias 826729
+   eco3 start   slew over limit     3  worst  104.4 ps  capacitance 0  fanout 0
+   eco3         slew repair over 95 ps: 0 drivers resized, 6 buffers, 0 nets left
+   eco3         drc 0  wire length 812557 um  vias 826816
+   eco4 start   slew over limit     1  worst  104.4 ps  capacitance 0  fanout 0
+   eco4         slew repair over 95 ps: 0 drivers resized, 1 buffers, 0 nets left
+   eco4         drc 0  wire length 812595 um  vias 826836
+   final        cells  70327  area    10567 um2  slvt   3.2%  utilisation  52.2%
+
+The ECO's sign-off run soce2 on that database failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 584 s
+   fail slew/func/SS: 2 pins over; worst u_clocks.g_lane_gate[0].u_lane_gate.u_cell_region5_split2_far140000/A 0.1044 ns (at most 0.1), u_clocks.g_lane_gate[0].u_lane_gate.u_cell_region5_split3/SE 0.1009 ns (at most 0.1)
+   SIGNOFF FAIL pme_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them ``frozen`` (196 cells added, 43
+resized, 10 moved, 535 nets rerouted), ``slack`` (setup +26.0 ps at SS,
+hold +6.0 ps at FF, +13.5 ps at TT and +23.7 ps at SS with 10 ps of
+uncertainty, in both modes), ``clocks`` (clock pins 56.3 ps at TT), ``ir``
+(2.39%), ``drc`` and ``lvs``. ``check-eco-disturbance``,
+``check-utilization``, ``check-vt`` and ``check-hold-buffers`` passed on
+the tapeout database, and ``check-clock-tree`` failed as on the base.
+
+The two pins are of two kinds that the slew repair cannot mend:
+
+- ``region5_split2_far140000/A`` is a clock net. Lane 0's gate copy
+  ``region5_split2``, an ICGx8DC at (164.4, 143.9) um and the strongest
+  clock gate of the library, drives two BUFx12f leaves beside it and two
+  far-load BUFx16f, one of them 64 um to its east at (228.7, 143.4) um,
+  which reads 104.4 ps at SS on a net of 30.8 fF. The ECO may only resize
+  clock cells in place, and the driver has no stronger cell, so the clock
+  cell swap of ``eco/eco.tcl`` left it (``clock cells resized 0``), and the
+  slew repair leaves clock nets alone.
+- ``region5_split3/SE`` is the last of seven clock gate test enables on
+  the net that the fourth pass's BUFx16f ``slew_repaireco4_1`` drives from
+  (159.1, 112.6) um, 108 um from that gate at (228.7, 150.7) um, while the
+  other six lie within 45 um of the buffer (45.1 to 72.4 ps). The slew
+  repair puts one buffer ahead of all of a net's loads, so each pass moved
+  the same spread one buffer further, and the fourth pass's route was
+  judged by no later pass.
+
+A fifth pass, ``eco/far_loads.tcl`` (commit 72636a7), reads the fourth
+pass's finished database and its extraction and mends each kind: a signal
+net over 95 ps gets a buffer for the loads within 20 um of its worst load,
+halfway between the driver and them, and a clock net over 95 ps whose
+driver has no stronger cell gets the tree trunk's rule (double width and
+spacing on M6 and M7) and is routed again, with its cells, places and sinks
+unchanged. A dry run of it on cl07's final database chose:
+
+.. code-block:: text
+
+   eco5         net slew_repaireco4_1_net40358 (100.9 ps, worst u_clocks.g_lane_gate\[0\].u_lane_gate.u_cell_region5_split3/SE): buffer BUFx16f_ASAP7_75t_L far_loadeco5_1 at (189.2, 128.7) for 1 of 7 loads, 108.3 um from the driver
+   eco5         clock net u_clocks.g_lane_gate\[0\].u_lane_gate.u_cell_region5_split2_net (104.4 ps, driver ICGx8DC_ASAP7_75t_SL): rule clock_trunk, routed again
+   eco5         far-load buffers 1, clock nets widened 1
