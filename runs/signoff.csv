@@ -40,16 +40,16 @@ pme_eco,bench_slow_ingress_completion_latency_max,21
 pme_eco,bench_slow_ingress_record_latency_from_last_byte_max,20
 pme_eco,bench_slow_ingress_record_latency_max,20
 pme_eco,bench_slow_ingress_record_latency_min,10
-pme_eco,cell_area_um2,10523.3
+pme_eco,cell_area_um2,10567.4
 pme_eco,core_area_um2,58219.9
 pme_eco,die_area_um2,60381.5
 pme_eco,excepted_endpoints,8
 pme_eco,exceptions,8
-pme_eco,hold_slack_ns,0.006086
+pme_eco,hold_slack_ns,0.005642
 pme_eco,max_delays_ns,1
 pme_eco,period_ns,1.111
-pme_eco,power_mw,59.2776
-pme_eco,setup_slack_ns,0.015803
+pme_eco,power_mw,59.3146
+pme_eco,setup_slack_ns,0.02786
 pme_eco,synth_cells,45758
-pme_eco,timed_endpoints,50676
-pme_eco,wire_length_um,806443
+pme_eco,timed_endpoints,50674
+pme_eco,wire_length_um,812643
