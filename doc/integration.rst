@@ -38,29 +38,35 @@ its sign-off run holds.
 
 ``clk`` enters at the southeast corner, from the clock tap that also feeds the
 neighboring engine. The insertion delay and skew inside the block, measured
-from the pin over every register and macro clock pin of the fix run f14
-with its extracted parasitics (``make own-checks`` on commit db2db03's
-final database), are given below. The neighbor engines must
-balance to these figures. The limits are 350 ps on ``clk`` and 420 ps on
-``ctrl_clk``, with 80 ps of skew, and the ``clk`` figures at SS miss them.
-The same tree read 396.4 ps and 124.8 ps at SS on the route r03, 366.8 ps
-and 93.8 ps on r02, 370.7 ps and 98.2 ps on f04, 365.8 ps and 94.6 ps on
-f07 and 371.4 ps and 91.1 ps on f13, so these figures move with the route
-and the repairs by some tens of picoseconds.
+from the pin over every register and macro clock pin of the base database
+of the clean checkout cl06 with its extracted parasitics (``make
+own-checks`` within ``make signoff`` of run cl07, commit 02492a0), are
+given below. The neighbor engines must balance to these figures. The
+limits are 350 ps on ``clk`` and 420 ps on ``ctrl_clk``, with 80 ps of
+skew, and the ``clk`` figures miss them at SS, and the skew at FF by
+0.8 ps. The ten latest sinks, at 379 to 387 ps at SS, hang below the two
+far-load buffers of lane 0's gate copy ``region5_split2``; the next
+latest are at 369 ps. Earlier databases of the same tree read 374.3 ps
+and 93.7 ps at SS (f14) and 370.2 ps and 90.0 ps (cl03), so these figures
+move with the route and the repairs by some tens of picoseconds.
 
 ==============  ======  =============  ============  ==========
 Clock           Corner  Insertion      Earliest      Skew
 ==============  ======  =============  ============  ==========
-``clk``         SS      374.3 ps       280.6 ps      93.7 ps
-``clk``         FF      258.3 ps       192.4 ps      66.0 ps
-``ctrl_clk``    SS      325.5 ps       291.5 ps      34.0 ps
-``ctrl_clk``    FF      232.2 ps       201.3 ps      30.9 ps
+``clk``         SS      387.4 ps       279.9 ps      107.5 ps
+``clk``         FF      271.8 ps       191.1 ps      80.8 ps
+``ctrl_clk``    SS      341.4 ps       306.1 ps      35.3 ps
+``ctrl_clk``    FF      248.6 ps       216.5 ps      32.1 ps
 ==============  ======  =============  ============  ==========
 
-The tapeout database (ECO run e08, ``make own-checks-eco`` on commit
-a30c28c) reads 373.0 ps and 92.6 ps of skew on ``clk`` at SS, 257.8 ps
-and 65.5 ps at FF, and 325.3 ps and 232.1 ps on ``ctrl_clk``; the ECO
-resized no clock cell.
+The tapeout database (ECO run cl07b, ``make own-checks-eco`` in the same
+``make signoff``, commit 72636a7) reads 378.9 ps and 99.2 ps of skew on
+``clk`` at SS, 260.1 ps and 69.1 ps at FF, and 343.0 ps and 249.6 ps on
+``ctrl_clk``. Its clock cells are the base's, in the same places; the
+ECO's fifth pass routed one clock net, the output of lane 0's gate copy
+``region5_split2``, again with the trunk's double width and spacing, which
+took about 8 ps off the sinks below it. The neighbor engines balance to
+the tapeout database's figures.
 
 ``ctrl_phase`` comes from the chip's clock generator, synchronous to ``clk``.
 It is high in the ``clk`` cycle that starts at each rising edge of the
@@ -171,34 +177,31 @@ late change (hold uncertainty 10 ps, transition 100 ps, at most 3% of the
 instances changed) and is the one taped out. Both have the same pins and
 outline.
 
-The base database (fix run f14) passes the base limits: the whole
-sign-off run so09 gives SIGNOFF PASS, with setup met by 16.8 ps at SS,
-hold by 0.7 ps at FF, the worst transition 123.5 ps, the clock pins at
-55.5 ps at TT, a static drop of 2.41% and 59.3 mW on the random-payload
-workload. The tapeout database (ECO run e08 on f14) passes the tapeout
-limits: the whole sign-off run soe03 gives SIGNOFF PASS, with hold met by
-6.1 ps at FF at 10 ps of uncertainty, setup by 15.8 ps at SS, no pin over
-100 ps (worst 95.0 ps), the clock pins at 55.7 ps at TT and drops of
-2.38% and 2.41%. Both miss the ``clk`` insertion delay and skew at SS
-(374.3 and 93.7 ps, 373.0 and 92.6 ps) against the 350 ps and 80 ps of
-the requirements, which the neighbor engines must allow for (section 2).
-Neither was built from a clean checkout. A clean checkout of the same
-flow (cl03) gave SIGNOFF PASS on its base with setup met by 23.4 ps at SS
-and hold by 4.1 ps at FF, but its ECO failed on five pins over 100 ps; a
-second one (cl04) stopped in its third fix pass on routing violations.
-Release 1.0 has therefore not been made, and the figures here stay those
-of f14 and e08. The open items are kept in the README.
+The base database (the clean checkout cl06) passes the base limits: the
+whole sign-off run soc06 gives SIGNOFF PASS, with setup met by 24.8 ps
+at SS, hold by 8.1 ps at FF, the worst transition 137.0 ps, the clock
+pins at 54.3 ps at TT, a static drop of 2.36% on VDD and 2.39% on VSS and
+59.3 mW on the random-payload workload. The tapeout database (the ECO
+cl07b on cl06) passes the tapeout limits: the whole sign-off run soce3
+gives SIGNOFF PASS, with hold met by 5.6 ps at FF at 10 ps of
+uncertainty, setup by 27.9 ps at SS, no pin over 100 ps (worst 95.0 ps),
+the clock pins at 56.3 ps at TT and the same drops. Both come from one
+``make signoff`` of a clean checkout (commit 72636a7). Both miss the
+``clk`` insertion delay and skew at SS (387.4 and 107.5 ps, 378.9 and
+99.2 ps) against the 350 ps and 80 ps of the requirements, which the
+neighbor engines must allow for (section 2). The open items are kept in
+the README.
 
 ===================================  ==========  ==========  ==========
-Figure, at the tapeout limits        Base (f14)  ECO (e08)   Limit
+Figure, at the tapeout limits        Base cl06   ECO cl07b   Limit
 ===================================  ==========  ==========  ==========
-Setup WNS, SS, ``func``              +19.4 ps    +19.7 ps    0
-Hold WNS, FF, 10 ps                  -4.3 ps     +6.1 ps     0
-Hold WNS, SS, 10 ps                  +16.9 ps    +16.6 ps    0
+Setup WNS, SS, ``func``              +21.3 ps    +23.1 ps    0
+Hold WNS, FF, 10 ps                  +3.1 ps     +5.6 ps     0
+Hold WNS, SS, 10 ps                  +22.9 ps    +23.7 ps    0
 Pins over 100 ps, SS                 51          0           0
-Worst transition, SS                 123.5 ps    95.0 ps     100 ps
-Cells                                69,859      70,071
-Cells added / resized / moved        --          212/40/14   3% (2,095)
+Worst transition, SS                 137.0 ps    95.0 ps     100 ps
+Cells                                70,131      70,328
+Cells added / resized / moved        --          197/43/10   3% (2,103)
 ===================================  ==========  ==========  ==========
 
 The figures of this table are the ECO's own timing (``eco/timing.tcl``) of
@@ -210,8 +213,8 @@ README.
 
 The views of both databases are handed over, under ``build/pme/views/`` for
 the base and ``build/pme_eco/views/`` for the ECO. They are listed below.
-``make views`` writes them: the base's from the fix run f14 and the
-tapeout's from the ECO run e08.
+``make views`` writes them: the base's from cl06's final database and the
+tapeout's from the ECO run cl07b.
 
 ===========  ==========  =====================  ===========================================================
 View         Format      One per                Notes

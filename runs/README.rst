@@ -122,6 +122,9 @@ soc04  7e49cfe  sign-off     4, on cl06      +24.8   0       +8.1    --        p
 soc05  02492a0  sign-off     4, on cl06      +24.8   0       +8.1    --        pass   70,131      eco.rst
 cl07   02492a0  ECO          4, on cl06      +23.1   0       +6.0    0         0      70,327      eco.rst
 soce2  02492a0  ECO sign-off 4, on cl07      +26.0   0       +6.0    --        fail   70,327      eco.rst
+cl07b  72636a7  ECO          4, fifth pass   +23.1   0       +5.6    0         0      70,328      eco.rst
+soc06  72636a7  sign-off     4, on cl06      +24.8   0       +8.1    --        pass   70,131      eco.rst
+soce3  72636a7  ECO sign-off 4, on cl07b     +27.9   0       +5.6    --        pass   70,328      eco.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -200,6 +203,9 @@ failed route of changes is routed again in a session of its own
 (route.rst, section 13). soc05 is the base's sign-off run of cl07, the
 same checkout pulled to commit 02492a0, whose ECO (cl07) then ran its four
 passes through; its sign-off run soce2 failed its ``electrical`` check on
-two pins over 100 ps (eco.rst, section 16). sc07 flushed all eight chains of r02 with
+two pins over 100 ps (eco.rst, section 16). cl07b is the same checkout
+at commit 72636a7, whose fifth ECO pass mended both; its ``make signoff``
+gave soc06 on the base and soce3 on the tapeout database, both passing
+and recorded. sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.
