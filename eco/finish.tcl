@@ -7,7 +7,7 @@ source flow/libraries.tcl
 source flow/reports.tcl
 
 # The first pass's route is finished as pass1, to be judged by the second
-# pass on its own extraction, and so on, and the fourth pass's as final.
+# pass on its own extraction, and so on, and the fifth pass's as final.
 set finish_in  [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "route"}]
 set finish_out [expr {[info exists ::env(FINISH_OUT)] ? $::env(FINISH_OUT) : "final"}]
 

@@ -125,6 +125,8 @@ soce2  02492a0  ECO sign-off 4, on cl07      +26.0   0       +6.0    --        f
 cl07b  72636a7  ECO          4, fifth pass   +23.1   0       +5.6    0         0      70,328      eco.rst
 soc06  72636a7  sign-off     4, on cl06      +24.8   0       +8.1    --        pass   70,131      eco.rst
 soce3  72636a7  ECO sign-off 4, on cl07b     +27.9   0       +5.6    --        pass   70,328      eco.rst
+rel03  58e7576  release      4, on cl06      +24.8   0       +8.1    --        pass   70,131      eco.rst
+rel04  58e7576  release      4, on cl07b     +27.9   0       +5.6    --        pass   70,328      eco.rst
 =====  =======  ===========  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -206,6 +208,7 @@ passes through; its sign-off run soce2 failed its ``electrical`` check on
 two pins over 100 ps (eco.rst, section 16). cl07b is the same checkout
 at commit 72636a7, whose fifth ECO pass mended both; its ``make signoff``
 gave soc06 on the base and soce3 on the tapeout database, both passing
-and recorded. sc07 flushed all eight chains of r02 with
+and recorded; rel03 and rel04 are the release runs of both
+configurations on the same databases, which passed. sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

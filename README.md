@@ -30,10 +30,18 @@ and recorded both in `runs/signoff.csv`. The design is nevertheless
 (`clk` insertion 350 ps and skew 80 ps) misses on both databases, and
 stands in `signoff/pending` as a project row (`own:check-clock-tree`),
 with its figures and cause, after three attempts
-(`runs/clock_tree.rst`, sections 4 to 7). Every other own check passes
-on both databases. Release 1.0 has **not** been made yet: the release runs of both
-configurations on commit 58e7576 (rel03 and rel04) had not ended when
-this was written, and `signoff/pending` is not empty.
+(`runs/clock_tree.rst`, sections 4 to 7), so `make signoff` itself ends
+with an error from that check. Every other own check passes on both
+databases. **Release 1.0** is built from commit 58e7576 (flow and ECO of commit
+72636a7; later commits change only documents, a comment and the
+reason text of the pending row): the release bars passed for both configurations on cl07b's
+databases, `SIGNOFF PASS pme: 29 passed` (rel03) and `SIGNOFF PASS
+pme_eco: 30 passed` (rel04), the record check comparing each run with
+`runs/signoff.csv`. The release goes on with the clock tree's miss
+listed, as a target that missed after three attempts may: the
+design is **not signed off against its clock insertion and skew
+target**, and the neighbor engines must balance to the measured figures
+(`doc/integration.rst`, section 2).
 
 - **Base database** (clean checkout cl06, `runs/route.rst`, section 13):
   soc06 gave setup +24.8 ps at SS, hold +8.1 ps at FF (+16.4 TT, +27.9
@@ -116,7 +124,7 @@ Closed:
   ps at FF at 10 ps of uncertainty, no pin over 100 ps (worst 95.0 ps),
   the `frozen` check against the base, and 240 cells changed (0.34%,
   `check-eco-disturbance`). Its own checks pass except the clock tree
-  (utilization 52.23%, SLVT 3.19%, hold buffers 4.99%, scan-sim not yet ended when this was written).
+  (utilization 52.23%, SLVT 3.19%, hold buffers 4.99%, scan-sim with no mismatch).
 - The ECO's stop on RSZ-0074 (cause found and mended, commit 02492a0),
   and the transition repair on the routed wire (commit d1de7fe), which
   cl07's passes used for 107 of their 168 buffers.
@@ -168,9 +176,10 @@ Open:
   `signoff`'s own clock checks (pin slew 54.3 ps at TT, port skew within
   its bounds) pass, and its `clock_skew_ns` figure reads 110.3 ps on the
   base, which no locked limit bounds.
-- **Release 1.0**: not made. The release bars of both configurations
-  (rel03, rel04, commit 58e7576) had not ended when this was written, and
-  the clock tree's row stands in `signoff/pending`.
+- **Release 1.0 with a listed miss**: the release bars pass for both
+  configurations (rel03, rel04, commit 58e7576), but `signoff` does not
+  judge the project's own row in `signoff/pending`, so its PASS does not
+  cover the clock tree's target above.
 - **Clean checkout in one sitting**: the base stages of cl07b are cl05's
   to the route (commit 63a8134) and cl06's from the post-route stage
   (commit 9751f2a), in the same checkout; each later commit left their
@@ -237,7 +246,10 @@ both gave **SIGNOFF PASS** and wrote their figures to `runs/signoff.csv`
 
 The release runs rel03 (`signoff run signoff/pme.toml --release`) and
 rel04 (`signoff run signoff/pme_eco.toml --release`) on the same
-databases, commit 58e7576, had not ended when this was written. The
+databases, commit 58e7576, gave `SIGNOFF PASS pme: 29 passed` and
+`SIGNOFF PASS pme_eco: 30 passed`, the record check comparing 29
+figures of each with `runs/signoff.csv`; `signoff/pending` held only
+the project's own clock tree row, which `signoff` does not judge. The
 earlier release runs rel01 and rel02 (commit 3fef299) were on the main
 build's f14 and e08.
 
@@ -288,7 +300,7 @@ both within cl07b's `make signoff` (commit 72636a7), are listed below.
 | `check-hold-buffers` | `scripts/hold_buffers.tcl` | 4.99% of cell area (7,108 buffers) | 4.99% (7,136) | pass |
 | `check-clock-tree` | `scripts/clock_tree.tcl` | `clk` 387.4 ps, skew 107.5 ps at SS; 271.8 ps, 80.8 ps at FF; `ctrl_clk` 341.4 / 248.6 ps | `clk` 378.9 ps, skew 99.2 ps at SS; 260.1 ps, 69.1 ps at FF; `ctrl_clk` 343.0 / 249.6 ps | fail, listed in `signoff/pending` |
 | `check-xprop` | `scripts/xprop.sh` | no unknown output after reset, no table word changed across core resets, no macro write during reset, idle lane clocks stopped | RTL check, not run again | pass |
-| `scan-sim` | `scripts/scan_sim.sh` | 11,316 flops and 341 lock-up latches on eight chains, no mismatch with the resets released or held low | not yet ended | pass on the base; not yet ended on the tapeout database |
+| `scan-sim` | `scripts/scan_sim.sh` | 11,316 flops and 341 lock-up latches on eight chains, no mismatch with the resets released or held low | the same chains, no mismatch with the resets released or held low | pass |
 | `check-power-sources` | `scripts/bump_sources.tcl` | 24 VDD and 28 VSS bumps, 210 and 245 feed points, file equal to the grid's | grid frozen, not run again | pass |
 | `check-eco-disturbance` | `scripts/eco_disturbance.tcl` | -- | 197 added, 43 resized, 10 moved; 0.34% of 70,131; hold buffers 2 loop, 12 crossbar, 14 other | pass |
 
@@ -308,7 +320,7 @@ scripts are those of commit 72636a7) and the tapeout's within cl07b's
 | Abstract | `pme.lef` | `write_abstract_lef` on the routed database, with the VDD and VSS pins |
 | Netlist | `pme.v` | the final netlist with the scan chains |
 | Parasitics | `pme_ss.spef`, `pme_ff.spef` | the final extraction; the kit has one RC rule set, so both corners carry the same file |
-| Timing | `pme_ss.lib`, `pme_ff.lib` | `write_timing_model`, one corner a session, from the `func` constraints without `set_driving_cell` (and, for the ECO, `eco/tapeout.sdc` over them); the FF model's `rec_tvalid` clock-to-output starts at 435 ps against 725 ps at SS |
+| Timing | `pme_ss.lib`, `pme_ff.lib` | `write_timing_model`, one corner a session, from the `func` constraints without `set_driving_cell` (and, for the ECO, `eco/tapeout.sdc` over them); on e08 the FF model's `rec_tvalid` clock-to-output started at 435 ps against 725 ps at SS (not read again on cl07b) |
 | Constraints | `pme_func.sdc`, `pme_shift.sdc` | `write_sdc` of each mode's constraints as signed off |
 
 ## Repository
