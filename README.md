@@ -190,6 +190,12 @@ Open:
   reads its route. Its wider clock net moved hold at FF from +6.0 to
   +5.6 ps (soce3); a clock net that needs the rule in another build
   could move hold further.
+- **Repeated code**: `eco/far_loads.tcl` repeats the session set-up of
+  `eco/eco.tcl` (reading the database, the constraints and the
+  extraction; `duplicates` finds the run at lines 51 to 57 and 88 to 94).
+  It is left as is, so that the ECO scripts stay those that made cl07b
+  and the release; a shared procedure would change the inputs of every
+  ECO pass.
 - **Detailed routing does not repeat exactly**: cl01's route stage gave
   805,417 um and 801,807 vias from the same placement, tree and global
   route as r03 (805,378 um, 801,884 vias) on eight threads. The cause was
