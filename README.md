@@ -152,7 +152,7 @@ Closed:
   clean-checkout flow cl01, on commit 90cbc8c, run beside cl05's
   synthesis (its time was not kept), on commit 04d3936 in 12.3 minutes
   and on commit c54da12 in 13.5 minutes, both beside cl05's fourth fix
-  pass on twelve threads.
+  pass on twelve threads, and on commit 0e3df8a in 9.5 minutes, alone.
 
 Open:
 - **Clock insertion and skew** (own target, `signoff/pending` row
