@@ -106,9 +106,10 @@ per cycle. Ingress inputs are timed with 450 ps outside the block and the
 credit outputs with 500 ps.
 
 Tables are loaded only while every lane is idle. Before a load, software stops
-the sender for this engine, waits until ``STATUS[8+i]`` is clear for every
-lane, loads the tables and then restarts the sender. A commit that finds a
-lane busy is refused with SLVERR and changes nothing.
+the sender for this engine after the end beat of every packet that it has
+started, waits until ``STATUS[8+i]`` is clear for every lane, loads the tables
+and then restarts the sender. A commit that finds a lane busy is refused with
+SLVERR and changes nothing.
 
 5. Record port
 ==============

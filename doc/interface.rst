@@ -91,7 +91,9 @@ clocked by ``clk`` at up to 100 MHz, and the control clock gate is open.
 Both resets are asynchronous at the port and active low. Each is synchronized
 inside ``pme`` by two flip-flop stages on its own clock and must be held low
 for at least four cycles of that clock. ``csr_rst_n`` acts two ``ctrl_clk``
-cycles after it changes. ``rst_n`` is then distributed through two more
+cycles after it changes. The slave's outputs are low from the third
+``ctrl_clk`` edge after ``csr_rst_n`` falls, and a transaction not answered by
+then gets no response. ``rst_n`` is then distributed through two more
 register stages, so the core units enter and leave reset four ``clk`` cycles
 after it changes. Every register whose value matters after reset has a
 synchronous reset.
@@ -176,10 +178,10 @@ A match record is sent for every position ``p`` and every loaded pattern of
 length ``n`` with packet bytes ``p`` to ``p+n-1`` equal to the pattern. Records
 of one lane leave in order of ``p``, and records at the same ``p`` leave in the
 order of the candidate walk (section 5.3). A packet's completion follows its
-last match record. Records of different lanes are interleaved in an order that
-is free, and lanes are served round robin. Nothing is dropped while
-``rec_tready`` is low: the lanes stop and the sender runs out of credits. A
-packet shorter than 8 bytes gets only its completion.
+last match record. Records of different lanes interleave as section 6.4
+gives. Nothing is dropped while ``rec_tready`` is low: the lanes stop and the
+sender runs out of credits. A packet shorter than 8 bytes gets only its
+completion.
 
 5. Tables
 =========
@@ -251,11 +253,11 @@ set, bucket ``b+2``. The walk never goes beyond ``b+2``. A candidate whose
 pattern would run past the end of the packet fails without a compare.
 
 Timing, counted in ``clk`` cycles from the cycle that reads the zero shift:
-the first verdict of a single bucket is registered in cycle 7, of a chained
-bucket in cycle 8 or 9, when no other lane contends for the bank. Each further
-candidate follows one cycle behind the previous one without contention, or two
-when the 32 bytes from its position have not all arrived (near a packet end,
-or while bytes are still arriving).
+the first verdict is registered in cycle 7, or in cycle 8 or 9 for a
+candidate found one or two buckets down the chain, when no other lane
+contends for the bank. Each further candidate follows one cycle behind the
+previous one without contention, or two when the 32 bytes from its position
+have not all arrived (near a packet end, or while bytes are still arriving).
 
 6. Control port
 ===============
@@ -279,15 +281,15 @@ registers and is ignored elsewhere. Responses are OKAY (``2'b00``) or SLVERR
 The registers are listed below. "Core" registers are kept on the ``clk``
 side, and every access to them returns SLVERR while the core is in reset.
 
-==========  ===================  ====  =====  =================================================
+==========  ===================  ====  =====  ===============================================================================
 Address     Name                 Type  Side   Contents
-==========  ===================  ====  =====  =================================================
+==========  ===================  ====  =====  ===============================================================================
 ``0x000``   ``ID``               RO    ctrl   ``[31:16]`` 0x504D, ``[15:8]`` version 1, ``[7:0]`` LANES
-``0x004``   ``STATUS``           RO    ctrl   ``[0]`` core in reset, ``[8+i]`` lane ``i`` busy
+``0x004``   ``STATUS``           RO    ctrl   ``[0]`` core in reset, ``[8+i]`` lane ``i`` busy; other bits read 0
 ``0x010``   ``LOAD_DATA0``       RW    ctrl   load data bits ``[31:0]``
 ...         ...                  RW    ctrl   ...
 ``0x02C``   ``LOAD_DATA7``       RW    ctrl   load data bits ``[255:224]``
-``0x030``   ``LOAD_COMMIT``      WO    core   ``[17:16]`` table, ``[9:0]`` index; a write loads the table
+``0x030``   ``LOAD_COMMIT``      WO    core   ``[17:16]`` table, ``[9:0]`` index, other bits ignored; a write loads the table
 ``0x034``   ``COUNTER_CLEAR``    WO    core   a write with bit 0 set clears every counter
 ``0x080``   ``RECORDS``          RO    core   records sent
 ``0x084``   ``STALLS``           RO    core   cycles with ``rec_tvalid`` high and ``rec_tready`` low
@@ -295,7 +297,7 @@ Address     Name                 Type  Side   Contents
 ``0x104``   ``LANE_BYTES``       RO    core   payload bytes of those packets, at ``0x104 + 16i``
 ``0x108``   ``LANE_DECISIONS``   RO    core   shift decisions of lane ``i``, at ``0x108 + 16i``
 ``0x10C``   ``LANE_MATCHES``     RO    core   match records of lane ``i``, at ``0x10C + 16i``
-==========  ===================  ====  =====  =================================================
+==========  ===================  ====  =====  ===============================================================================
 
 Reads of write-only registers return 0 with OKAY, except during a core reset,
 when the core-side rule applies and they return SLVERR. Writes to read-only
@@ -323,8 +325,9 @@ A commit returns SLVERR and changes no table in these cases:
 
 A lane is busy from its first beat until its packet's completion has been
 sent and no candidate, record or beat of it is left. Software stops the sender
-and waits for ``STATUS[8+i]`` to clear on every lane before a load. Idle lanes
-have their clocks stopped, and every lane's clock is opened for the write.
+after the end beat of every packet that it has started, and waits for
+``STATUS[8+i]`` to clear on every lane before a load. Idle lanes have their
+clocks stopped, and every lane's clock is opened for the write.
 
 6.4 Requests that meet
 ----------------------
@@ -333,8 +336,9 @@ The outcome of requests that meet on one resource is as follows.
 
 * Two or more lanes requesting one pattern bank in the same cycle are granted
   round robin, one per cycle. Each lane's records stay in its own order.
-* Records of different lanes ready in the same cycle are sent round robin. The
-  interleaving between lanes is free.
+* Records of different lanes interleave as they become ready. When several
+  lanes have a record ready, the merge takes the first of them above the lane
+  that it took last, wrapping round (from lane 0 after a core reset).
 * A commit against a busy lane is refused as in section 6.3, so a table is
   never written while it is read. A beat arriving after the commit has been
   checked waits for nothing and is scanned with the new contents.
@@ -343,5 +347,4 @@ The outcome of requests that meet on one resource is as follows.
   (two ``clk`` cycles) is lost.
 * A counter read returns the value in the ``clk`` cycle in which it is
   sampled. Two counters read one after the other are not a snapshot.
-* A commit in flight when ``csr_rst_n`` falls is either completed or dropped,
-  and no response is sent for it.
+* A commit in flight when ``csr_rst_n`` falls is either completed or dropped.

@@ -333,7 +333,8 @@ slave's read data register, a path timed in one ``clk`` period (section 4.1).
 The load data registers fold the byte enables and the control-port reset into
 one AND-OR ahead of each flip-flop.
 
-A write to ``LOAD_COMMIT`` raises the commit request on a ``ctrl_clk`` edge E.
+A write to ``LOAD_COMMIT`` with a legal table and index, decoded outside a
+core reset, raises the commit request on a ``ctrl_clk`` edge E.
 The core side then runs the sequence below, counted in ``clk`` cycles from E.
 
 ============  ======  ====================================================================================
@@ -349,9 +350,13 @@ E+4                   ``csr_bvalid`` raised on this ``ctrl_clk`` edge
 
 Done and error are held until the slave drops the request. ``csr_bvalid``
 thus rises three ``ctrl_clk`` cycles after the edge that first samples both
-valid signals of the write. For the idle check, a lane is idle when it is not
-busy (section 2.10), no beat for it waits in the ingress register, the merge
-holds no record of it, and the core is not in reset. The cases that refuse a
+valid signals of the write. A ``LOAD_COMMIT`` write with table 3, with an
+index of 256 or more for table 0 or 1, or decoded during a core reset raises
+no request: it is answered with SLVERR like any other refused write, with
+``csr_bvalid`` high one ``ctrl_clk`` cycle after that edge. For the idle
+check, a lane is idle when it is not busy (section 2.10), no beat for it
+waits in the ingress register, the merge holds no record of it, and the core
+is not in reset. The cases that refuse a
 commit are specified in the interface specification, section 6.3.
 
 A control-port reset during a commit drops the request and clears the load
