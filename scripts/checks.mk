@@ -68,7 +68,7 @@ $(CASE_DIR)/%.odb: tests/cases/checks/%.v tests/cases/checks/build_cases.tcl
 	@mkdir -p $(CASE_DIR)
 	CASE=$* CASE_DB=$@ $(CHECK_OPENROAD) -log $(CASE_DIR)/$*.log tests/cases/checks/build_cases.tcl > /dev/null
 
-check-scripts-fail: $(CASE_DIR)/cells_case.odb $(CASE_DIR)/clock_case.odb $(CASE_DIR)/scan_case.odb $(CASE_DIR)/scan_case_latch.odb
+check-scripts-fail: $(CASE_DIR)/cells_case.odb $(CASE_DIR)/clock_case.odb $(CASE_DIR)/ctrl_skew_case.odb $(CASE_DIR)/scan_case.odb $(CASE_DIR)/scan_case_latch.odb
 	@failed=0; \
 	$(EXPECT_FAIL) fail/utilization '^MISS utilization .* from 52%' '' \
 	    env CHECK_DB=$(CASE_DIR)/cells_case.odb $(CHECK_OPENROAD) scripts/utilization.tcl || failed=1; \
@@ -78,6 +78,9 @@ check-scripts-fail: $(CASE_DIR)/cells_case.odb $(CASE_DIR)/clock_case.odb $(CASE
 	    env CHECK_DB=$(CASE_DIR)/cells_case.odb $(CHECK_OPENROAD) scripts/hold_buffers.tcl || failed=1; \
 	$(EXPECT_FAIL) fail/clock_tree '^MISS clk insertion delay' '^MISS ctrl_clk' \
 	    env CHECK_DB=$(CASE_DIR)/clock_case.odb CHECK_CORNER=ss CHECK_SDC=tests/cases/checks/clock_case.sdc \
+	    $(CHECK_OPENROAD) scripts/clock_tree.tcl || failed=1; \
+	$(EXPECT_FAIL) fail/ctrl_clk_skew '^MISS ctrl_clk skew .* is over 80 ps' '^MISS (clk |ctrl_clk insertion|clock slew)' \
+	    env CHECK_DB=$(CASE_DIR)/ctrl_skew_case.odb CHECK_CORNER=ss CHECK_SDC=tests/cases/checks/clock_case.sdc \
 	    $(CHECK_OPENROAD) scripts/clock_tree.tcl || failed=1; \
 	$(EXPECT_FAIL) fail/bump_sources '^MISS no M9 strap on VDD' '' \
 	    env CHECK_DB=$(CASE_DIR)/cells_case.odb SOURCES_OUT=$(CASE_DIR)/bump_case.toml \

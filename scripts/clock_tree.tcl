@@ -9,9 +9,10 @@ set corner  [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""
 set check   [string trim "check-clock-tree $corner"]
 set sdc     [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $sdc_func}]
 
-# Limits in ps; a clock without a skew limit has its skew reported only
+# Limits in ps: 80 ps of skew on both clocks, and an insertion delay of
+# 350 ps, or 420 ps on the divided clock
 set insertion_limits {clk 350 ctrl_clk 420}
-set skew_limits      {clk 80}
+set skew_limits      {clk 80 ctrl_clk 80}
 set slew_limit       150
 
 source scripts/clock_session.tcl

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_case.sdc    clocks of the clock tree failing case (ps, fF)
+# clock_case.sdc    clocks of the clock tree failing cases (ps, fF)
 # ----------------------------------------------------------------------------
 
 create_clock -name clk -period 1111 [get_ports clk]
