@@ -37,36 +37,42 @@ its sign-off run holds.
 ==================
 
 ``clk`` enters at the southeast corner, from the clock tap that also feeds the
-neighboring engine. The insertion delay and skew inside the block, measured
-from the pin over every register and macro clock pin of the base database
-of the clean checkout cl06 with its extracted parasitics (``make
-own-checks`` within ``make signoff`` of run cl07, commit 02492a0), are
-given below. The neighbor engines must balance to these figures. The
-limits are 350 ps on ``clk`` and 420 ps on ``ctrl_clk``, with 80 ps of
-skew, and the ``clk`` figures miss them at SS, and the skew at FF by
-0.8 ps. The ten latest sinks, at 379 to 387 ps at SS, hang below the two
-far-load buffers of lane 0's gate copy ``region5_split2``; the next
-latest are at 369 ps. Earlier databases of the same tree read 374.3 ps
-and 93.7 ps at SS (f14) and 370.2 ps and 90.0 ps (cl03), so these figures
-move with the route and the repairs by some tens of picoseconds.
+neighboring engine. The insertion delay and skew inside the block are
+measured from the pin over every register and macro clock pin with the
+extracted parasitics, by ``make check-clock-tree`` one corner a session. The
+limits are 350 ps of insertion on ``clk`` and 420 ps on ``ctrl_clk``, and
+80 ps of skew on both. The base database is that of the clean checkout cl06
+(``make own-checks`` within ``make signoff`` of run cl07, commit 02492a0).
+The tapeout database is that of ECO run cl07b (``make own-checks-eco`` in
+the same ``make signoff``, commit 72636a7); that run's ``ctrl_clk`` skew
+and earliest arrivals were not kept, and they have not been measured since; its earliest ``clk`` arrivals
+below are its insertion less its skew.
 
-==============  ======  =============  ============  ==========
-Clock           Corner  Insertion      Earliest      Skew
-==============  ======  =============  ============  ==========
-``clk``         SS      387.4 ps       279.9 ps      107.5 ps
-``clk``         FF      271.8 ps       191.1 ps      80.8 ps
-``ctrl_clk``    SS      341.4 ps       306.1 ps      35.3 ps
-``ctrl_clk``    FF      248.6 ps       216.5 ps      32.1 ps
-==============  ======  =============  ============  ==========
+==========  ==============  ======  =============  ============  ==============
+Database    Clock           Corner  Insertion      Earliest      Skew
+==========  ==============  ======  =============  ============  ==============
+base        ``clk``         SS      387.4 ps       279.9 ps      107.5 ps
+base        ``clk``         FF      271.8 ps       191.1 ps      80.8 ps
+base        ``ctrl_clk``    SS      341.4 ps       306.1 ps      35.3 ps
+base        ``ctrl_clk``    FF      248.6 ps       216.5 ps      32.1 ps
+tapeout     ``clk``         SS      378.9 ps       279.7 ps      99.2 ps
+tapeout     ``clk``         FF      260.1 ps       191.0 ps      69.1 ps
+tapeout     ``ctrl_clk``    SS      343.0 ps       not measured  not measured
+tapeout     ``ctrl_clk``    FF      249.6 ps       not measured  not measured
+==========  ==============  ======  =============  ============  ==============
 
-The tapeout database (ECO run cl07b, ``make own-checks-eco`` in the same
-``make signoff``, commit 72636a7) reads 378.9 ps and 99.2 ps of skew on
-``clk`` at SS, 260.1 ps and 69.1 ps at FF, and 343.0 ps and 249.6 ps on
-``ctrl_clk``. Its clock cells are the base's, in the same places; the
-ECO's fifth pass routed one clock net, the output of lane 0's gate copy
-``region5_split2``, again with the trunk's double width and spacing, which
-took about 8 ps off the sinks below it. The neighbor engines balance to
-the tapeout database's figures.
+The ``clk`` figures miss their limits at SS on both databases, and the skew
+at FF on the base by 0.8 ps. ``ctrl_clk`` meets its insertion limit on both
+and its skew limit on the base. The ten latest ``clk`` sinks of the base, at
+379 to 387 ps at SS, hang below the two far-load buffers of lane 0's gate
+copy ``region5_split2``; the next latest are at 369 ps. Earlier databases of
+the same tree read 374.3 ps and 93.7 ps at SS (f14) and 370.2 ps and 90.0 ps
+(cl03), so these figures move with the route and the repairs by some tens of
+picoseconds. The tapeout database's clock cells are the base's, in the same
+places; the ECO's fifth pass routed one clock net, the output of lane 0's
+gate copy ``region5_split2``, again with the trunk's double width and
+spacing, which took about 8 ps off the sinks below it. The neighbor engines
+balance to the tapeout database's figures.
 
 ``ctrl_phase`` comes from the chip's clock generator, synchronous to ``clk``.
 It is high in the ``clk`` cycle that starts at each rising edge of the

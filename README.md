@@ -28,13 +28,15 @@ gave **SIGNOFF PASS pme: 28 passed** on the base (run soc06) and
 and recorded both in `runs/signoff.csv`. The design is nevertheless
 **not signed off against every target**: the clock tree's own target
 (`clk` insertion 350 ps and skew 80 ps) misses on both databases, and
+the tapeout database's `ctrl_clk` skew is not measured; the target
 stands in `signoff/pending` as a project row (`own:check-clock-tree`),
 with its figures and cause, after three attempts
 (`runs/clock_tree.rst`, sections 4 to 7), so `make signoff` itself ends
 with an error from that check. Every other own check passes on both
 databases. **Release 1.0** is built from commit 58e7576 (flow and ECO of commit
-72636a7; later commits change only documents, a comment and the
-reason text of the pending row): the release bars passed for both configurations on cl07b's
+72636a7; later commits change documents, a comment, the reason text
+of the pending row, and the own clock tree check, which now also holds
+`ctrl_clk` skew to 80 ps): the release bars passed for both configurations on cl07b's
 databases, `SIGNOFF PASS pme: 29 passed` (rel03) and `SIGNOFF PASS
 pme_eco: 30 passed` (rel04), the record check comparing each run with
 `runs/signoff.csv`. The release goes on with the clock tree's miss
@@ -146,7 +148,8 @@ Closed:
   check, which also sees every idle lane's clock stop.
 - Each own check is seen to fail on its bad input (`make check-scripts-fail`
   passes on commits e6a47fd and 90cbc8c, with the table, idle-gate and
-  lock-up latch cases).
+  lock-up latch cases, and on commit 715ccdb with the `ctrl_clk` skew
+  case).
 - CI (`.ci/run`, the test command `make ci`) passes from a fresh clone with
   an empty HOME in about 6 minutes on commits d6148da and 76dbee1, run beside the
   clean-checkout flow cl01, on commit 90cbc8c, run beside cl05's
@@ -161,8 +164,11 @@ Open:
   four ECO passes of cl07, and 378.9 ps and 99.2 ps (69.1 ps at FF) after
   the fifth pass's wider clock net (cl07b),
   against 350 and 80 ps; at FF 271.8 ps with 80.8 ps of skew on the base,
-  0.8 ps over the target. `ctrl_clk` passes at both corners (341.4 and
-  248.6 ps on the base). The best figures were 370.2 and 90.0 ps at SS on
+  0.8 ps over the target. `ctrl_clk` meets its insertion limit at both
+  corners (341.4 and 248.6 ps on the base) and its skew limit on the base
+  (35.3 ps at SS, 32.1 ps at FF, cl07). Its skew on the tapeout database
+  was not kept from cl07b and is not measured: the machine that held
+  cl07b's databases is gone, and rebuilding them takes about nine hours. The best figures were 370.2 and 90.0 ps at SS on
   cl03. A trace of cl06's clock arrivals (`scripts/clock_trace.tcl`,
   `runs/clock_tree.rst`, section 7) puts the ten latest sinks (379 to 387
   ps) below the two far-load buffers that the fix passes add to lane 0's
@@ -283,7 +289,7 @@ checked at the tapeout limits (hold uncertainty 10 ps, transition 100 ps).
 | Port budgets | 450 / 500 / 550 / 1,000 ps | sdc and constrained checks pass | pass | soc06, soce3 | met |
 | ECO disturbance | at most 3% of the base's cells | -- | 240 cells, 0.34% | cl07b, `check-eco-disturbance` | met |
 | Frozen for the ECO | ports, pins, outline, grid, clock tree | -- | 0 changes | soce3 | met |
-| Clock skew | 80 ps | 107.5 ps SS, 80.8 ps FF | 99.2 ps SS, 69.1 ps FF | cl06, cl07b, `check-clock-tree` | open at SS, and at FF on the base (`signoff/pending`) |
+| Clock skew | 80 ps on `clk` and `ctrl_clk` | `clk` 107.5 ps SS, 80.8 ps FF; `ctrl_clk` 35.3 ps SS, 32.1 ps FF | `clk` 99.2 ps SS, 69.1 ps FF; `ctrl_clk` not measured | cl06 (`ctrl_clk` from cl07), cl07b, `check-clock-tree` | open: `clk` at SS, and at FF on the base; `ctrl_clk` on the tapeout database not measured (`signoff/pending`) |
 | Insertion delay | 350 ps (420 ps `ctrl_clk`) | 387.4 ps SS, 271.8 ps FF; `ctrl_clk` 341.4 / 248.6 ps | 378.9 ps SS, 260.1 ps FF; `ctrl_clk` 343.0 / 249.6 ps | cl06, cl07b, `check-clock-tree` | open on `clk` at SS (`signoff/pending`) |
 | Utilization, shape | 52% at 1.6:1 | 52.15% at 1.602:1 | 52.23% at 1.602:1 | cl06, cl07b, `check-utilization` | met |
 | Die area goal | 59,000 to 60,400 um2 | 60,381 um2 | 60,381 um2 | soc06, soce3 | met |
@@ -296,15 +302,19 @@ checked at the tapeout limits (hold uncertainty 10 ps, transition 100 ps).
 
 The own checks cover the targets that `signoff` does not measure. Each is
 seen to fail on its bad input (`make check-scripts-fail`, run on commit
-e6a47fd). Their results on the base cl06 and the tapeout database cl07b,
-both within cl07b's `make signoff` (commit 72636a7), are listed below.
+715ccdb). Their results on the base cl06 and the tapeout database cl07b,
+both within cl07b's `make signoff` (commit 72636a7), are listed below;
+the base's `ctrl_clk` skew is that of cl07's own checks (commit 02492a0)
+on the same database. Those runs printed `ctrl_clk` skew without judging
+it; `check-clock-tree` holds it to 80 ps since commit 715ccdb, and has
+not run on either database since.
 
 | Check | Script | Result on cl06 | Result on cl07b | State |
 |---|---|---|---|---|
 | `check-utilization` | `scripts/utilization.tcl` | 52.15% at 1.602:1 | 52.23% at 1.602:1 | pass, within its band of 1 point |
 | `check-vt` | `scripts/vt_share.tcl` | SLVT 3.20% of cells | 3.19% | pass |
 | `check-hold-buffers` | `scripts/hold_buffers.tcl` | 4.99% of cell area (7,108 buffers) | 4.99% (7,136) | pass |
-| `check-clock-tree` | `scripts/clock_tree.tcl` | `clk` 387.4 ps, skew 107.5 ps at SS; 271.8 ps, 80.8 ps at FF; `ctrl_clk` 341.4 / 248.6 ps | `clk` 378.9 ps, skew 99.2 ps at SS; 260.1 ps, 69.1 ps at FF; `ctrl_clk` 343.0 / 249.6 ps | fail, listed in `signoff/pending` |
+| `check-clock-tree` | `scripts/clock_tree.tcl` | `clk` 387.4 ps, skew 107.5 ps at SS; 271.8 ps, 80.8 ps at FF; `ctrl_clk` 341.4 ps, skew 35.3 ps at SS; 248.6 ps, 32.1 ps at FF (cl07) | `clk` 378.9 ps, skew 99.2 ps at SS; 260.1 ps, 69.1 ps at FF; `ctrl_clk` 343.0 / 249.6 ps, skew not measured | fail, listed in `signoff/pending` |
 | `check-xprop` | `scripts/xprop.sh` | no unknown output after reset, no table word changed across core resets, no macro write during reset, idle lane clocks stopped | RTL check, not run again | pass |
 | `scan-sim` | `scripts/scan_sim.sh` | 11,316 flops and 341 lock-up latches on eight chains, no mismatch with the resets released or held low | the same chains, no mismatch with the resets released or held low | pass |
 | `check-power-sources` | `scripts/bump_sources.tcl` | 24 VDD and 28 VSS bumps, 210 and 245 feed points, file equal to the grid's | grid frozen, not run again | pass |
