@@ -281,15 +281,15 @@ registers and is ignored elsewhere. Responses are OKAY (``2'b00``) or SLVERR
 The registers are listed below. "Core" registers are kept on the ``clk``
 side, and every access to them returns SLVERR while the core is in reset.
 
-==========  ===================  ====  =====  ===============================================================================
+==========  ===================  ====  =====  ===================================================================================
 Address     Name                 Type  Side   Contents
-==========  ===================  ====  =====  ===============================================================================
+==========  ===================  ====  =====  ===================================================================================
 ``0x000``   ``ID``               RO    ctrl   ``[31:16]`` 0x504D, ``[15:8]`` version 1, ``[7:0]`` LANES
 ``0x004``   ``STATUS``           RO    ctrl   ``[0]`` core in reset, ``[8+i]`` lane ``i`` busy; other bits read 0
 ``0x010``   ``LOAD_DATA0``       RW    ctrl   load data bits ``[31:0]``
 ...         ...                  RW    ctrl   ...
 ``0x02C``   ``LOAD_DATA7``       RW    ctrl   load data bits ``[255:224]``
-``0x030``   ``LOAD_COMMIT``      WO    core   ``[17:16]`` table, ``[9:0]`` index, other bits ignored; a write loads the table
+``0x030``   ``LOAD_COMMIT``      WO    core   ``[17:16]`` table, ``[9:0]`` index, other bits are ignored; a write loads the table
 ``0x034``   ``COUNTER_CLEAR``    WO    core   a write with bit 0 set clears every counter
 ``0x080``   ``RECORDS``          RO    core   records sent
 ``0x084``   ``STALLS``           RO    core   cycles with ``rec_tvalid`` high and ``rec_tready`` low
@@ -297,7 +297,7 @@ Address     Name                 Type  Side   Contents
 ``0x104``   ``LANE_BYTES``       RO    core   payload bytes of those packets, at ``0x104 + 16i``
 ``0x108``   ``LANE_DECISIONS``   RO    core   shift decisions of lane ``i``, at ``0x108 + 16i``
 ``0x10C``   ``LANE_MATCHES``     RO    core   match records of lane ``i``, at ``0x10C + 16i``
-==========  ===================  ====  =====  ===============================================================================
+==========  ===================  ====  =====  ===================================================================================
 
 Reads of write-only registers return 0 with OKAY, except during a core reset,
 when the core-side rule applies and they return SLVERR. Writes to read-only
