@@ -211,13 +211,15 @@ early:
 	signoff run signoff/pme.toml --early $(EARLY_DB)
 
 # The test command. The function checks and the flow through global placement
-# run side by side; the early sign-off run then reads the placed database.
+# run side by side; the early sign-off run then reads the placed database,
+# and each own check is shown failing on its bad input.
 ci-function: model-test
 	signoff run signoff/pme.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-scripts-fail
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -365,7 +365,7 @@ needs Python 3.11 with its standard library only.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and `signoff run signoff/pme.toml --only lock,design,bench,coverage,mutants`, beside the flow through global placement (in `build/ci`, without timing-driven placement) with its constraint, macro, supply and floorplan checks; then `signoff run --early` on that placed database |
+| `make ci` | the test command: model self-test and `signoff run signoff/pme.toml --only lock,design,bench,coverage,mutants`, beside the flow through global placement (in `build/ci`, without timing-driven placement) with its constraint, macro, supply and floorplan checks; then `signoff run --early` on that placed database, and `make check-scripts-fail` |
 | `make signoff` | every stage from the RTL to the GDS in `build/pme/`, then two branches side by side: the whole `signoff run signoff/pme.toml`, every own check and the base's views; and the tapeout ECO with `signoff run signoff/pme_eco.toml`, its disturbance check, its own checks and its views. Each branch writes `build/signoff/logs/base.out` or `eco.out`, shown when it ends; every part runs when another fails, and any failure fails the target. `SIGNOFF_FLAGS=--record` is passed to both sign-off runs, which then write their figures to `runs/signoff.csv` |
 | `make place`, `make cts`, `make route`, `make post-route`, `make fix`, `make fix2`, `make fix3`, `make fix4`, `make final` | the flow up to that stage; `post-route` repairs on the route's extraction (made in a session of its own, `flow/extract.tcl`) and routes the nets it changed while every other net keeps its wires; `fix` to `fix4` repair four times more on the extraction of the stage before, `fix2` without splitting clock nets and routing every net, the others routing their changes (and every net, in a session of its own, where that route fails); `final` writes `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds` |
 | `make eco`, `make signoff-eco`, `make own-checks-eco` | the tapeout ECO on the routed base into `build/pme_eco/` (four repair passes, each judged on the extraction of the one before, and a fifth for far loads and clock nets whose driver is the strongest; a pass with nothing to mend routes nothing), its sign-off run with the disturbance check, and the own checks on the tapeout database |
