@@ -155,7 +155,9 @@ Closed:
   clean-checkout flow cl01, on commit 90cbc8c, run beside cl05's
   synthesis (its time was not kept), on commit 04d3936 in 12.3 minutes
   and on commit c54da12 in 13.5 minutes, both beside cl05's fourth fix
-  pass on twelve threads, and on commit 0e3df8a in 9.5 minutes, alone.
+  pass on twelve threads, on commit 0e3df8a in 9.5 minutes, alone, and
+  on commit ccb4a78, which adds `make check-scripts-fail` to it, in 5.5
+  minutes beside the route stage of the clean checkout cl08.
 
 Open:
 - **Clock insertion and skew** (own target, `signoff/pending` row
