@@ -82,7 +82,8 @@ target**, and the neighbor engines must balance to the measured figures
   repair buffer on the routed wire; cl07's four passes placed 107 of their
   168 buffers on the routed wire, and no such net missed.
 - From a clean checkout the flow takes about six and a half hours on
-  twelve threads to the base's final database, and the tapeout ECO with
+  twelve threads to the base's final database on the earlier machine
+  (3.5 hours on the present one, cl08), and the tapeout ECO with
   its five passes and its sign-off about two and a half more
   (`runs/README.rst`).
 
@@ -170,7 +171,11 @@ Open:
   corners (341.4 and 248.6 ps on the base) and its skew limit on the base
   (35.3 ps at SS, 32.1 ps at FF, cl07). Its skew on the tapeout database
   was not kept from cl07b and is not measured: the machine that held
-  cl07b's databases is gone, and rebuilding them takes about nine hours. The best figures were 370.2 and 90.0 ps at SS on
+  cl07b's databases is gone, and a rebuild does not reproduce them (cl08,
+  below). On cl08's base, a rebuild that failed sign-off, the check with
+  the `ctrl_clk` limit read 26.0 ps at SS and 24.2 ps at FF on
+  `ctrl_clk`, and 375.9 ps with 96.1 ps of skew at SS (265.1 and 73.2 ps
+  at FF) on `clk` (`runs/route.rst`, section 14). The best figures were 370.2 and 90.0 ps at SS on
   cl03. A trace of cl06's clock arrivals (`scripts/clock_trace.tcl`,
   `runs/clock_tree.rst`, section 7) puts the ten latest sinks (379 to 387
   ps) below the two far-load buffers that the fix passes add to lane 0's
@@ -188,12 +193,24 @@ Open:
   configurations (rel03, rel04, commit 58e7576), but `signoff` does not
   judge the project's own row in `signoff/pending`, so its PASS does not
   cover the clock tree's target above.
-- **Clean checkout in one sitting**: the base stages of cl07b are cl05's
-  to the route (commit 63a8134) and cl06's from the post-route stage
-  (commit 9751f2a), in the same checkout; each later commit left their
-  inputs unchanged, and the stamps compare content, so `make` kept them.
-  No single session has run the whole flow from an empty build folder,
-  since it takes about nine hours with the ECO.
+- **A clean checkout does not reproduce a signed-off base**: cl08 ran
+  `make THREADS=12 signoff SIGNOFF_FLAGS=--record` on a fresh clone of
+  commit 547fded from an empty build folder, on a faster machine, and
+  reached the base's final database in 3.5 hours (`runs/route.rst`,
+  section 14). Every stage to the global route repeated cl05's to the
+  figure; the detailed route did not (805,423 um against 805,436 um), and
+  from there the database differs from cl06's. Its base sign-off run
+  soc07 **failed**: `electrical` on two pins over 150 ps at SS
+  (`wire25932/A` 171.4 ps and `_54151_/Y` 166.4 ps, which the fix
+  passes listed from fix2 on and did not mend, likely because their
+  design repair judges slew on its placement estimate), and `clocks` on
+  the port skew of `clk` at SS (62.0 ps against 55.6 ps, one late port
+  register). Setup was +19.2 ps at SS and hold +8.2 ps at FF. So the
+  released flow signs off only when its detailed route comes out as
+  cl05's did; the fix passes need the ECO's extraction-based transition
+  repair, and the tree more port-skew margin. cl06 and cl07b stay the
+  databases of record, and they are gone with their machine. cl08's
+  ECO had not ended when this sitting closed.
 - **The fifth ECO pass was judged by sign-off alone**: no later pass
   reads its route. Its wider clock net moved hold at FF from +6.0 to
   +5.6 ps (soce3); a clock net that needs the rule in another build
@@ -206,10 +223,11 @@ Open:
   ECO pass.
 - **Detailed routing does not repeat exactly**: cl01's route stage gave
   805,417 um and 801,807 vias from the same placement, tree and global
-  route as r03 (805,378 um, 801,884 vias) on eight threads. The cause was
-  not found. The hold margins at FF are 8.1 ps on the base and 5.6 ps on
-  the tapeout database, so a rebuilt database may differ by more than
-  that.
+  route as r03 (805,378 um, 801,884 vias) on eight threads, and cl08's
+  805,423 um and 801,805 vias from the same global route as cl05's
+  (805,436 um, 801,309 vias) on twelve. The cause was not found. cl08
+  shows what this costs: its base fails sign-off where cl06 passed (see
+  above).
 - **Two detailed routes side by side** (about 19 GB each) leave the 47 GB
   machine with little memory; the flow's runs should not overlap their
   routes. A stage whose route of changes fails now holds its own session's
