@@ -129,6 +129,8 @@ rel03  58e7576  release       4, on cl06      +24.8   0       +8.1    --        
 rel04  58e7576  release       4, on cl07b     +27.9   0       +5.6    --        pass   70,328      eco.rst
 cl08   547fded  clean flow    4, empty build  +13.8   0       +8.2    0         0      70,100      route.rst
 soc07  ffda99c  sign-off      4, on cl08      +19.2   0       +8.2    --        fail   70,100      route.rst
+cl08b  ffda99c  ECO           4, on cl08      +13.8   0       +6.1    0         0      70,324      eco.rst
+soce4  ffda99c  ECO sign-off  4, on cl08b     +19.8   0       +6.1    --        fail   70,324      eco.rst
 =====  =======  ============  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -216,6 +218,8 @@ checkout of commit 547fded on the fourth machine, built from an empty
 build folder in one sitting (route.rst, section 14); its detailed route
 differs from cl05's, and its base's sign-off run soc07 failed
 ``electrical`` on two pins over 150 ps and ``clocks`` on the port skew of
-``clk``; its ECO was still running when the sitting ended. sc07 flushed all eight chains of r02 with
+``clk``. cl08b is the ECO of the same ``make signoff`` on that base; its
+sign-off run soce4 failed ``routing`` and ``drc`` on the clock net that the
+fifth pass widened (eco.rst, section 17). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

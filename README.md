@@ -172,10 +172,12 @@ Open:
   (35.3 ps at SS, 32.1 ps at FF, cl07). Its skew on the tapeout database
   was not kept from cl07b and is not measured: the machine that held
   cl07b's databases is gone, and a rebuild does not reproduce them (cl08,
-  below). On cl08's base, a rebuild that failed sign-off, the check with
-  the `ctrl_clk` limit read 26.0 ps at SS and 24.2 ps at FF on
-  `ctrl_clk`, and 375.9 ps with 96.1 ps of skew at SS (265.1 and 73.2 ps
-  at FF) on `clk` (`runs/route.rst`, section 14). The best figures were 370.2 and 90.0 ps at SS on
+  below). On cl08's rebuilt databases, which failed sign-off, the check
+  with the `ctrl_clk` limit read `ctrl_clk` skew of 26.0 ps at SS and
+  24.2 ps at FF on the base and 26.0 and 24.3 ps on the tapeout database,
+  and on `clk` 375.9 ps with 96.1 ps of skew at SS on the base and 369.8
+  ps with 90.0 ps on the tapeout database (`runs/route.rst`, section 14;
+  `runs/eco.rst`, section 17). The best figures were 370.2 and 90.0 ps at SS on
   cl03. A trace of cl06's clock arrivals (`scripts/clock_trace.tcl`,
   `runs/clock_tree.rst`, section 7) puts the ten latest sinks (379 to 387
   ps) below the two far-load buffers that the fix passes add to lane 0's
@@ -210,7 +212,17 @@ Open:
   cl05's did; the fix passes need the ECO's extraction-based transition
   repair, and the tree more port-skew margin. cl06 and cl07b stay the
   databases of record, and they are gone with their machine. cl08's
-  ECO had not ended when this sitting closed.
+  ECO (cl08b) mended the two pins and passed `clocks` (port skew 43.7
+  ps), but its sign-off run soce4 **failed** `routing` and `drc` on the
+  clock net that the fifth pass widened (below).
+- **The fifth ECO pass's double-width clock rule can break M6 rules**:
+  on cl08b it gave `clk_free_5_net` a vertical M6 segment of twice the
+  minimum width, which broke M6.W.3 and M6 spacing to `clk_column_2_net`
+  while the router reported no violation (soce4, `runs/eco.rst`, section
+  17). cl07b's widened net passed `routing` and `drc`, but `drc` reads
+  124 of the die's 620 windows, so a fault of that kind outside the
+  sample would not have been seen; this was not checked, and cl07b's
+  database is gone.
 - **The fifth ECO pass was judged by sign-off alone**: no later pass
   reads its route. Its wider clock net moved hold at FF from +6.0 to
   +5.6 ps (soce3); a clock net that needs the rule in another build
