@@ -43,7 +43,11 @@ pme_eco: 30 passed` (rel04), the record check comparing each run with
 listed, as a target that missed after three attempts may: the
 design is **not signed off against its clock insertion and skew
 target**, and the neighbor engines must balance to the measured figures
-(`doc/integration.rst`, section 2).
+(`doc/integration.rst`, section 2). The databases of cl07b are gone with their
+machine, and a rebuild from a clean checkout on the present machine
+(cl08, commit 547fded) **failed sign-off on both databases** (soc07:
+`electrical`, `clocks`; soce4: `routing`, `drc`); the causes are listed
+under Open.
 
 - **Base database** (clean checkout cl06, `runs/route.rst`, section 13):
   soc06 gave setup +24.8 ps at SS, hold +8.1 ps at FF (+16.4 TT, +27.9
