@@ -408,14 +408,19 @@ set_thread_count $threads
 # Trunk wiring rule
 # ----------------------------------------------------------------------------
 
-# Double width and spacing on M6 and M7 from the port to the taps. The rule goes
-# on after repair, since repair can stop on a clock net that has one (ODB-0445).
+# Triple width and double spacing on M6 and M7 from the port to the taps. The
+# rule goes on after repair, since repair can stop on a clock net that has one
+# (ODB-0445). The kit's rules M6.W.3 and M7.W.3 forbid a width across the
+# layer's direction that is an even multiple of the minimum width, which a
+# piece of wire shorter than 641 nm shows at its ends: in cl08's ECO a
+# 0.38 um M6 piece of a net given double width broke M6.W.3 at both ends
+# (ECO record, section 17). An odd multiple cannot break it.
 set tech [ord::get_db_tech]
 set trunk_widths {}
 set trunk_spacings {}
 foreach layer {M6 M7} {
     set rule [$tech findLayer $layer]
-    lappend trunk_widths   $layer [expr {2.0 * [$rule getWidth] / $dbu}]
+    lappend trunk_widths   $layer [expr {3.0 * [$rule getWidth] / $dbu}]
     lappend trunk_spacings $layer [expr {2.0 * [$rule getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $trunk_widths -spacing $trunk_spacings
