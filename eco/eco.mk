@@ -46,25 +46,25 @@ eco: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/before.txt $(ECO_DIR)/reports/after
 # ----------------------------------------------------------------------------
 
 $(ECO_DIR)/eco.stamp: $(ECO_BASE) FORCE
-	@$(STAMP) $@ $< $(wildcard $(basename $(ECO_BASE))*.spef) eco/eco.tcl eco/slew_repair.tcl eco/tapeout.sdc scripts/check_common.tcl flow/incremental.tcl flow/route_all.tcl \
+	@$(STAMP) $@ $< $(wildcard $(basename $(ECO_BASE))*.spef) eco/eco.tcl flow/slew_repair.tcl eco/tapeout.sdc scripts/check_common.tcl flow/incremental.tcl flow/route_all.tcl \
 	    flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(ECO_DIR)/route.odb: $(ECO_DIR)/eco.stamp
 	$(call eco_openroad,eco,,eco/eco.tcl)
 
 # Each later pass judges the one before on its own extraction and mends the
-# nets that still break the transition limit (eco/slew_repair.tcl). In e07
+# nets that still break the transition limit (flow/slew_repair.tcl). In e07
 # the second pass left one pin at 105.8 ps, on a net that the router had
 # redrawn beside the second pass's changes.
 $(ECO_DIR)/pass1.odb: $(ECO_DIR)/route.odb eco/finish.tcl
 	$(call eco_openroad,finish_pass1,FINISH_IN=route FINISH_OUT=pass1,eco/finish.tcl)
 
-$(ECO_DIR)/route2.odb: $(ECO_DIR)/pass1.odb eco/eco.tcl eco/slew_repair.tcl
+$(ECO_DIR)/route2.odb: $(ECO_DIR)/pass1.odb eco/eco.tcl flow/slew_repair.tcl
 	$(call eco_openroad,eco2,ECO_PASS=2,eco/eco.tcl)
 
 $(ECO_DIR)/pass2.odb: $(ECO_DIR)/route2.odb eco/finish.tcl
 	$(call eco_openroad,finish_pass2,FINISH_IN=route2 FINISH_OUT=pass2,eco/finish.tcl)
 
-$(ECO_DIR)/route3.odb: $(ECO_DIR)/pass2.odb eco/eco.tcl eco/slew_repair.tcl
+$(ECO_DIR)/route3.odb: $(ECO_DIR)/pass2.odb eco/eco.tcl flow/slew_repair.tcl
 	$(call eco_openroad,eco3,ECO_PASS=3,eco/eco.tcl)
 
 # A fourth pass, which routes only where the third left a net over the
@@ -73,7 +73,7 @@ $(ECO_DIR)/route3.odb: $(ECO_DIR)/pass2.odb eco/eco.tcl eco/slew_repair.tcl
 $(ECO_DIR)/pass3.odb: $(ECO_DIR)/route3.odb eco/finish.tcl
 	$(call eco_openroad,finish_pass3,FINISH_IN=route3 FINISH_OUT=pass3,eco/finish.tcl)
 
-$(ECO_DIR)/route4.odb: $(ECO_DIR)/pass3.odb eco/eco.tcl eco/slew_repair.tcl
+$(ECO_DIR)/route4.odb: $(ECO_DIR)/pass3.odb eco/eco.tcl flow/slew_repair.tcl
 	$(call eco_openroad,eco4,ECO_PASS=4,eco/eco.tcl)
 
 # A fifth pass mends what the slew repair cannot (eco/far_loads.tcl): a far
@@ -83,7 +83,7 @@ $(ECO_DIR)/route4.odb: $(ECO_DIR)/pass3.odb eco/eco.tcl eco/slew_repair.tcl
 $(ECO_DIR)/pass4.odb: $(ECO_DIR)/route4.odb eco/finish.tcl
 	$(call eco_openroad,finish_pass4,FINISH_IN=route4 FINISH_OUT=pass4,eco/finish.tcl)
 
-$(ECO_DIR)/route5.odb: $(ECO_DIR)/pass4.odb eco/far_loads.tcl eco/slew_repair.tcl
+$(ECO_DIR)/route5.odb: $(ECO_DIR)/pass4.odb eco/far_loads.tcl flow/slew_repair.tcl
 	$(call eco_openroad,eco5,,eco/far_loads.tcl)
 
 # ----------------------------------------------------------------------------

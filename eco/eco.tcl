@@ -7,14 +7,14 @@
 # and its own extraction, and mends what still breaks the transition limit
 # there, since an edited net can be judged only on its new wires, and the
 # router redraws some neighbours of the nets it reroutes
-# (eco/slew_repair.tcl).
+# (flow/slew_repair.tcl).
 
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/reports.tcl
 source scripts/check_common.tcl
 source flow/incremental.tcl
-source eco/slew_repair.tcl
+source flow/slew_repair.tcl
 
 # The base is the routed database with its extraction beside it, one SPEF a
 # corner or one for both.
@@ -182,7 +182,7 @@ lappend figures [electrical "eco hold"]
 }
 
 # The design repair leaves nets whose routed wires are slower than its
-# estimate (eco/slew_repair.tcl). They are mended here from the extracted
+# estimate (flow/slew_repair.tcl). They are mended here from the extracted
 # slews, with 5 ps of margin under the 100 ps limit for the rerouted nets.
 # Nets that keep their wires keep their extracted slews. Within 15 um of its
 # driver a net is mended by a stronger driver, and farther by a buffer.

@@ -18,8 +18,14 @@
 #   cells may not move (the tree is frozen, its cells may only be resized
 #   in place). In cl07 lane 0's gate copy region5_split2, an ICGx8DC, drove
 #   a BUFx16f 64 um to its east that read 104.4 ps at SS. Such a net gets
-#   the tree trunk's rule (double width and spacing on M6 and M7, made by
-#   flow/cts.tcl) and is routed again; its cells, places and sinks stay.
+#   the tree trunk's rule (triple width and double spacing on M6 and M7,
+#   made by flow/cts.tcl) and is routed again; its cells, places and sinks
+#   stay. The rule's width is an odd multiple of the layers' minimum, since
+#   the kit's M6.W.3 and M7.W.3 forbid an even one across the layer's
+#   direction: in cl08 the rule's former double width left a 0.38 um M6
+#   piece of clk_free_5_net that broke M6.W.3 at both ends (ECO record,
+#   section 17). The fix passes of the base widen such nets first, in the
+#   passes whose route draws every net again (flow/port_skew.tcl).
 #
 # Every other net keeps its wires and the base's extraction.
 
@@ -28,7 +34,7 @@ source flow/libraries.tcl
 source flow/reports.tcl
 source scripts/check_common.tcl
 source flow/incremental.tcl
-source eco/slew_repair.tcl
+source flow/slew_repair.tcl
 
 set label   eco5
 set input_db $build_dir/pass4.odb

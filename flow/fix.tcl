@@ -13,6 +13,8 @@ source flow/reports.tcl
 source flow/cts_balance.tcl
 source flow/clock_split.tcl
 source flow/incremental.tcl
+source flow/slew_repair.tcl
+source flow/port_skew.tcl
 
 # The first pass works on the post-route database and may split register
 # clock nets. Its new clock nets are timed from placement until they are
@@ -126,6 +128,36 @@ lappend figures [format "%-12s %d clock cells resized" $stage [dict size $clock_
 dict for {name master} $clock_resized {
     lappend figures [format "%-12s clock cell %s resized to %s" $stage $name $master]
 }
+
+# The port registers' clock arrivals on the extraction (flow/port_skew.tcl):
+# 20 ps of margin under the sign-off's bound for the next routes, which moved
+# one register from inside the bound in cl06 to 6.4 ps over it in cl08. A
+# net gets the wide rule only in the first two passes, since the second
+# routes every net again; a later pass routes only its changes, beside
+# wires that it keeps, and in cl08's ECO such a route of a widened net left
+# a spacing fault that its router did not report (ECO record, section 17).
+set port_lines [mend_port_register_skew 20.0 5.0 [expr {$pass <= 2}] $stage]
+write_report $report_dir/${stage}_port_skew.txt [join $port_lines \n]
+lappend figures {*}[lsearch -all -inline $port_lines "* port registers, *"]
+lappend figures [format "%-12s port register clock paths: %d drivers resized, %d nets widened, %d registers left" $stage \
+    [llength [lsearch -all $port_lines "* resized *"]] [llength [lsearch -all $port_lines "* rule clock_trunk*"]] \
+    [llength [lsearch -all $port_lines "*, left*"]]]
+
+# The design repair judges slew on its placement estimate, so a net whose
+# extracted wire is slower keeps its miss: in cl08 wire25932/A (171.4 ps)
+# and _54151_/Y (166.4 ps) stood over the sign-off's 150 ps from the second
+# pass to the final database (run record of the route, section 15). The
+# nets that the extraction puts over the pass's own target are mended here
+# as in the ECO (flow/slew_repair.tcl): a stronger driver within 15 um, a
+# buffer farther. Each pass judges the one before on its own extraction.
+set slew_lines [repair_extracted_slew $fix_max_slew 15 3 $stage]
+write_report $report_dir/${stage}_slew.txt [join $slew_lines \n]
+lappend figures [format "%-12s slew repair over %d ps on the extraction: %d drivers resized, %d buffers, %d nets left" $stage \
+    $fix_max_slew [llength [lsearch -all $slew_lines "* resized *"]] \
+    [llength [lsearch -all $slew_lines "* buffer * at *"]] [llength [lsearch -all $slew_lines "* left: *"]]]
+# After such edits the ECO's session read a worst slack of -465 ps that no
+# path showed; a full timing update sets it right.
+sta::find_timing_cmd 1
 if {[catch {repair_timing -setup -setup_margin $fix_setup_margin} message]} {
     lappend figures [format "%-12s setup repair stopped: %s" $stage $message]
 }

@@ -34,7 +34,7 @@ $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/post_route.stamp
 # The last repair on the post-route extraction, rerouting only what changed
 fix: $(BUILD_DIR)/fix.odb
 $(BUILD_DIR)/fix.stamp: $(BUILD_DIR)/post_route.odb FORCE
-	@$(STAMP) $@ $< flow/fix.tcl flow/incremental.tcl flow/route_all.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+	@$(STAMP) $@ $< flow/fix.tcl flow/slew_repair.tcl flow/port_skew.tcl flow/incremental.tcl flow/route_all.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(BUILD_DIR)/fix.odb: $(BUILD_DIR)/fix.stamp
 	$(call openroad,fix,,flow/fix.tcl)
 	@cat $(BUILD_DIR)/reports/fix.txt
@@ -45,7 +45,7 @@ $(BUILD_DIR)/fix.odb: $(BUILD_DIR)/fix.stamp
 # every net again.
 fix2: $(BUILD_DIR)/fix2.odb
 $(BUILD_DIR)/fix2.stamp: $(BUILD_DIR)/fix.odb FORCE
-	@$(STAMP) $@ $< $(BUILD_DIR)/fix.spef flow/fix.tcl flow/incremental.tcl flow/route_all.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) REROUTE_ALL_NETS=1 $(TOOLS)
+	@$(STAMP) $@ $< $(BUILD_DIR)/fix.spef flow/fix.tcl flow/slew_repair.tcl flow/port_skew.tcl flow/incremental.tcl flow/route_all.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) REROUTE_ALL_NETS=1 $(TOOLS)
 $(BUILD_DIR)/fix2.odb: $(BUILD_DIR)/fix2.stamp
 	$(call openroad,fix2,FIX_PASS=2 REROUTE_ALL_NETS=1,flow/fix.tcl)
 	@cat $(BUILD_DIR)/reports/fix2.txt
@@ -53,7 +53,7 @@ $(BUILD_DIR)/fix2.odb: $(BUILD_DIR)/fix2.stamp
 # A third pass on the second's extraction, routing only its changes
 fix3: $(BUILD_DIR)/fix3.odb
 $(BUILD_DIR)/fix3.stamp: $(BUILD_DIR)/fix2.odb FORCE
-	@$(STAMP) $@ $< $(BUILD_DIR)/fix2.spef flow/fix.tcl flow/incremental.tcl flow/route_all.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+	@$(STAMP) $@ $< $(BUILD_DIR)/fix2.spef flow/fix.tcl flow/slew_repair.tcl flow/port_skew.tcl flow/incremental.tcl flow/route_all.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(BUILD_DIR)/fix3.odb: $(BUILD_DIR)/fix3.stamp
 	$(call openroad,fix3,FIX_PASS=3,flow/fix.tcl)
 	@cat $(BUILD_DIR)/reports/fix3.txt
@@ -67,7 +67,7 @@ $(BUILD_DIR)/fix3.odb: $(BUILD_DIR)/fix3.stamp
 # own report says whether its route, too, fell back to a route of every net.
 fix4: $(BUILD_DIR)/fix4.odb
 $(BUILD_DIR)/fix4.stamp: $(BUILD_DIR)/fix3.odb FORCE
-	@$(STAMP) $@ $< $(BUILD_DIR)/fix3.spef flow/fix.tcl flow/incremental.tcl flow/route_all.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
+	@$(STAMP) $@ $< $(BUILD_DIR)/fix3.spef flow/fix.tcl flow/slew_repair.tcl flow/port_skew.tcl flow/incremental.tcl flow/route_all.tcl flow/clock_split.tcl flow/cts_balance.tcl flow/test_enables.tcl $(COMMON_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(TOOLS)
 $(BUILD_DIR)/fix4.odb: $(BUILD_DIR)/fix4.stamp
 	$(call openroad,fix4,FIX_PASS=4,flow/fix.tcl)
 	@cat $(BUILD_DIR)/reports/fix4.txt

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# slew_repair.tcl    transition repair judged on the extracted wires
+# slew_repair.tcl    transition repair judged on the extracted wires (fix passes and ECO)
 # ----------------------------------------------------------------------------
 
 # The design repair judges a net by its placement estimate, so a net whose

@@ -91,7 +91,7 @@ under Open.
   its five passes and its sign-off about two and a half more
   (`runs/README.rst`).
 
-The ECO's transition repair (`eco/slew_repair.tcl`) reads the slews of the
+The ECO's transition repair (`flow/slew_repair.tcl`) reads the slews of the
 extraction rather than the design repair's placement estimate, buffers long
 nets halfway to their loads (halfway along the routed wire where the
 straight line crosses a macro or the wire detours) and gives short ones a
