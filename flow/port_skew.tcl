@@ -25,18 +25,39 @@
 # Registers that an input port reaches or that reach an output port, by
 # clock, as lists of {arrival clock_pin register}. Arrivals are the latest
 # rising ones of the session's slow corner.
+# The test controls are left out: the flow leaves scan_enable and test_mode
+# free (flow/test_enables.tcl), and they reach every scan register, while
+# the sign-off's functional mode holds them constant. The chains' heads and
+# tails stay in, as they do there (scan_in to a first register, a last one
+# to scan_out).
+proc port_is_test {name} {
+    return [expr {$name in {scan_enable test_mode}}]
+}
+
 proc port_register_arrivals {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![port_is_test [get_name $port]]} { lappend inputs $port }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![port_is_test [get_name $port]]} { lappend outputs $port }
+    }
     set cells {}
-    foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] {
+    foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
         dict set cells [get_full_name $cell] 1
     }
-    foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+    foreach cell [get_fanin -to $outputs -startpoints_only -only_cells -flat] {
         dict set cells [get_full_name $cell] 1
     }
     set arrivals {}
     foreach name [dict keys $cells] {
         set pin [get_pins -quiet $name/CLK]
         if {![llength $pin]} continue
+        # Registers only: the clock gates' enables and the SRAMs are not
+        # judged against the registers' mean.
+        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
         set clocks [get_property $pin clocks]
         if {![llength $clocks]} continue
         set arrival [get_property $pin arrival_max_rise]
