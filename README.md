@@ -20,12 +20,22 @@ and `integration.rst`.
 
 ## Status
 
-Both databases pass `signoff` in one whole `make signoff` of a clean
-checkout: `make THREADS=12 signoff SIGNOFF_FLAGS=--record` in the clean
-checkout cl07b (commit 72636a7, on the base flow of commit 9751f2a)
+**The design is not signed off.** No database of it that passes
+`signoff` exists now: the last whole `make signoff` of a clean checkout,
+cl08 (commit 547fded), failed on both databases (soc07: `electrical` and
+`clocks` on the base; soce4: `routing` and `drc` on the tapeout
+database), and the databases that passed are gone with their machine.
+Each of those failures stands in `signoff/pending` with its figure and
+cause. The flow now mends their causes (transition and port register
+skew on the extraction in the fix passes, an odd-width clock wiring
+rule), which only a whole rebuild can prove.
+
+Earlier, both databases passed `signoff` in one whole `make signoff` of a
+clean checkout: `make THREADS=12 signoff SIGNOFF_FLAGS=--record` in the
+clean checkout cl07b (commit 72636a7, on the base flow of commit 9751f2a)
 gave **SIGNOFF PASS pme: 28 passed** on the base (run soc06) and
 **SIGNOFF PASS pme_eco: 29 passed** on the tapeout database (run soce3),
-and recorded both in `runs/signoff.csv`. The design is nevertheless
+and recorded both in `runs/signoff.csv`. That design was nevertheless
 **not signed off against every target**: the clock tree's own target
 (`clk` insertion 350 ps and skew 80 ps) misses on both databases, and
 the tapeout database's `ctrl_clk` skew is not measured; the target
