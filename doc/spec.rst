@@ -500,7 +500,10 @@ The core is cut into eight clock regions, four columns by two rows. A column
 buffer in the channel at the middle of each column feeds the two regions of
 that column. The two east column buffers hang on the last east-edge repeater
 and the two west ones on the hub. The trunk, hub and column nets carry a rule
-of double width and spacing on M6 and M7.
+of triple width and double spacing on M6 and M7. The width is an odd
+multiple of the layers' minimum, since the kit's rules M6.W.3 and M7.W.3
+forbid an even multiple across the layer's direction, which a piece of wire
+shorter than 641 nm shows at its ends.
 
 Each region holds a copy of every lane gate that has registers in it and a
 root buffer for its ungated registers. The copies of a lane gate share its
@@ -792,8 +795,9 @@ Wire to the registers           15 ps       at most 20 registers a leaf
 Total                           330 ps      limit 350 ps on ``clk``, 420 ps on ``ctrl_clk``
 ==============================  ==========  ===============================================
 
-The trunk, hub and column nets are routed with double width and spacing on
-M6 and M7, where the wire has about a third of the estimate's resistance.
+The trunk, hub and column nets are routed with triple width and double
+spacing on M6 and M7, where the wire has about a quarter of the estimate's
+resistance (a third at the double width of the databases before cl09).
 The budget rests on that rule: at the estimate's resistance throughout, the
 same path comes to about 372 ps. The ECO may resize clock cells in place
 only, which keeps the stage count but moves the latency of the resized

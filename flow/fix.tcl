@@ -117,6 +117,11 @@ if {$pass > 2} {
     lappend figures {*}[buffer_far_clock_loads $clock_far_slew 20 40 BUFx16f_ASAP7_75t_SL $stage]
 }
 
+# The nets that the extraction puts over the pass's target are listed before
+# the design repair, which times the nets it examines from their placement
+# estimate again (flow/slew_repair.tcl).
+set slew_preset [extracted_slew_misses $fix_max_slew]
+
 # The design repair comes first, as in the ECO: a cell swap straight after
 # the extraction is read stops on EST-0104.
 repair_design
@@ -147,10 +152,10 @@ lappend figures [format "%-12s port register clock paths: %d drivers resized, %d
 # extracted wire is slower keeps its miss: in cl08 wire25932/A (171.4 ps)
 # and _54151_/Y (166.4 ps) stood over the sign-off's 150 ps from the second
 # pass to the final database (run record of the route, section 15). The
-# nets that the extraction puts over the pass's own target are mended here
+# nets that the extraction put over the pass's own target are mended here
 # as in the ECO (flow/slew_repair.tcl): a stronger driver within 15 um, a
 # buffer farther. Each pass judges the one before on its own extraction.
-set slew_lines [repair_extracted_slew $fix_max_slew 15 3 $stage]
+set slew_lines [repair_extracted_slew $fix_max_slew 15 3 $stage $slew_preset]
 write_report $report_dir/${stage}_slew.txt [join $slew_lines \n]
 lappend figures [format "%-12s slew repair over %d ps on the extraction: %d drivers resized, %d buffers, %d nets left" $stage \
     $fix_max_slew [llength [lsearch -all $slew_lines "* resized *"]] \

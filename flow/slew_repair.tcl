@@ -255,7 +255,26 @@ proc route_midpoint {net dbu boxes dx dy load_points} {
     return $best
 }
 
-proc repair_extracted_slew {target near passes label} {
+# The signal nets whose driver or loads see more than target ps now, as a
+# dict of name and worst slew. The fix passes take it straight after the
+# extraction is read: the design repair that follows times every net that
+# it examines from its placement estimate again, with or without an edit,
+# so that afterwards the session no longer shows such a net's extracted
+# slew. In cl08's fourth fix pass it found 49 of the 85 pins over 100 ps and
+# edited seven nets, and wire25932/A stayed at 171.4 ps.
+proc extracted_slew_misses {target} {
+    set misses {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set worst [lindex [slew_of_net $net] 0]
+        if {$worst > $target} { dict set misses [$net getName] $worst }
+    }
+    return $misses
+}
+
+# preset: nets judged earlier in the session (extracted_slew_misses), which
+# the first round takes as over the target at their earlier slew.
+proc repair_extracted_slew {target near passes label {preset {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set boxes [macro_boxes $block 1.5]
@@ -269,6 +288,9 @@ proc repair_extracted_slew {target near passes label} {
             if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
             if {[dict exists $edited [$net getName]]} continue
             lassign [slew_of_net $net] worst driver loads
+            if {$pass == 1 && [dict exists $preset [$net getName]]} {
+                set worst [expr {max($worst, [dict get $preset [$net getName]])}]
+            }
             if {$worst <= $target} continue
             if {$driver eq "" || [llength [$net getBTerms]] || [[[$driver getInst] getMaster] isBlock]} {
                 dict set left [$net getName] [format "%-12s net %s (%.1f ps) left: driven from a port or a macro" \
