@@ -134,6 +134,15 @@ dict for {name master} $clock_resized {
     lappend figures [format "%-12s clock cell %s resized to %s" $stage $name $master]
 }
 
+# A clock net into clock cells that is still over its target behind the
+# strongest driver gets the trunk's wiring rule in the first two passes,
+# since the second routes every net again (flow/port_skew.tcl).
+if {$pass <= 2} {
+    set widened [widen_slow_clock_nets $clock_other_slew $stage]
+    lappend figures [format "%-12s %d slow clock nets widened" $stage [llength $widened]]
+    lappend figures {*}$widened
+}
+
 # The port registers' clock arrivals on the extraction (flow/port_skew.tcl):
 # 20 ps of margin under the sign-off's bound for the next routes, which moved
 # one register from inside the bound in cl06 to 6.4 ps over it in cl08. A

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# port_skew.tcl    clock arrival of the port registers, judged on extraction
+# port_skew.tcl    port register skew and slow clock wires, judged on extraction
 # ----------------------------------------------------------------------------
 
 # The sign-off holds the registers on port paths of each clock within 5% of
@@ -20,7 +20,8 @@
 # a quarter of the die or more. A register early of the mean cannot be
 # mended without a delay cell on its branch, so it is only listed.
 #
-# Needs flow/incremental.tcl (stronger_master).
+# Needs flow/incremental.tcl (stronger_master) and flow/slew_repair.tcl
+# (slew_of_net).
 
 # Registers that an input port reaches or that reach an output port, by
 # clock, as lists of {arrival clock_pin register}. Arrivals are the latest
@@ -165,6 +166,40 @@ proc mend_port_register_skew {margin min_wire widen label} {
                     $label $clock $name $offset]
             }
         }
+    }
+    return $lines
+}
+
+# Gives the trunk's wiring rule to each clock net into other clock cells
+# whose loads see more than limit ps on the extraction while its driver is
+# the strongest cell of its kind, and destroys its wire so that the pass's
+# route draws it again. The ECO's fifth pass does the same at the tapeout
+# limit (eco/far_loads.tcl), but its route keeps every other wire, and in
+# cl08 the net that it widened there, clk_free_5_net (100.1 ps at SS behind
+# a BUFx24), left a spacing fault that its router did not report. Widened
+# here, in a pass whose route draws every net again, such a net reaches the
+# ECO with its rule. Returns one line a net.
+proc widen_slow_clock_nets {limit label} {
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule clock_trunk]
+    if {$rule eq "NULL"} { error "$label: the database holds no rule clock_trunk" }
+    set lines {}
+    foreach net [sta::find_all_clk_nets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]} continue
+        lassign [slew_of_net $net] worst driver loads
+        if {$driver eq "" || $worst <= $limit} continue
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock] || [stronger_master [$master getName]] ne ""} continue
+        set clock_cells 1
+        foreach load $loads {
+            set name [[[[lindex $load 0] getInst] getMaster] getName]
+            if {![string match BUF* $name] && ![string match ICG* $name]} { set clock_cells 0; break }
+        }
+        if {!$clock_cells} continue
+        $net setNonDefaultRule $rule
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend lines [format "%-12s clock net %s (%.1f ps, driver %s): rule clock_trunk, routed again" $label \
+            [$net getName] $worst [$master getName]]
     }
     return $lines
 }

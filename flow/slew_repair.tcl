@@ -38,7 +38,8 @@
 # The result is judged on the next extraction (a second pass of the ECO).
 # A stronger driver loads the net ahead of it, so the search repeats up to
 # passes rounds. Clock nets are left alone (the tree's topology is frozen),
-# and so are nets driven from a port or from a macro pin. Returns one line
+# told by the timer's clock network, and so are nets driven from a port or
+# from a macro pin. Returns one line
 # a change.
 
 # The worst slew of a net's pins, its driver and its loads
@@ -255,6 +256,17 @@ proc route_midpoint {net dbu boxes dx dy load_points} {
     return $best
 }
 
+# The clock network's nets as the timer traces it, by name. A net that the
+# synthesis made or that a clock gate drives can keep the database's signal
+# type, and the tree's topology is frozen, so the repair leaves these alone.
+proc timer_clock_nets {} {
+    set names {}
+    foreach net [sta::find_all_clk_nets] {
+        dict set names [$net getName] 1
+    }
+    return $names
+}
+
 # The signal nets whose driver or loads see more than target ps now, as a
 # dict of name and worst slew. The fix passes take it straight after the
 # extraction is read: the design repair that follows times every net that
@@ -264,8 +276,10 @@ proc route_midpoint {net dbu boxes dx dy load_points} {
 # edited seven nets, and wire25932/A stayed at 171.4 ps.
 proc extracted_slew_misses {target} {
     set misses {}
+    set clock_nets [timer_clock_nets]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        if {[dict exists $clock_nets [$net getName]]} continue
         set worst [lindex [slew_of_net $net] 0]
         if {$worst > $target} { dict set misses [$net getName] $worst }
     }
@@ -282,10 +296,12 @@ proc repair_extracted_slew {target near passes label {preset {}}} {
     set count 0
     set left {}
     set edited {}
+    set clock_nets [timer_clock_nets]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set candidates {}
         foreach net [$block getNets] {
             if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+            if {[dict exists $clock_nets [$net getName]]} continue
             if {[dict exists $edited [$net getName]]} continue
             lassign [slew_of_net $net] worst driver loads
             if {$pass == 1 && [dict exists $preset [$net getName]]} {
