@@ -549,6 +549,25 @@ and gives a slow net into other clock cells a stronger driver of the same
 kind in its place, since copies load the delay buffer above them (the run
 record of the route, section 6).
 
+Each of the four fix passes also reads the extraction before it, in three
+ways (the run record of the route, section 15):
+
+- The signal nets whose extracted slew is over the pass's 100 ps target
+  are listed before its design repair, which times the nets it examines
+  from their placement estimate, and are then mended as in the ECO: a
+  stronger driver where the loads lie within 15 um, else a buffer halfway
+  along the wire.
+- In the first two passes, whose second routes every net again, a clock
+  net into clock cells still over 85 ps behind the strongest driver of its
+  kind gets the trunk's wiring rule.
+- The port registers of each clock (those on paths to and from the ports)
+  are held to 20 ps inside the sign-off's bound on their spread about
+  their mean clock arrival, 5% of the period: for each later register the
+  slowest wire on its clock path below the columns gets a stronger driver
+  in place, or, in the first two passes, the trunk's rule. An early
+  register is listed only, since the tree takes no delay cell after
+  routing.
+
 5. Resets
 =========
 

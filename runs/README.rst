@@ -131,6 +131,7 @@ cl08   547fded  clean flow    4, empty build  +13.8   0       +8.2    0         
 soc07  ffda99c  sign-off      4, on cl08      +19.2   0       +8.2    --        fail   70,100      route.rst
 cl08b  ffda99c  ECO           4, on cl08      +13.8   0       +6.1    0         0      70,324      eco.rst
 soce4  ffda99c  ECO sign-off  4, on cl08b     +19.8   0       +6.1    --        fail   70,324      eco.rst
+tr06   9642e48  trial fix4    4, cl08's fix3  +13.6   0       +6.1    0         0      70,145      route.rst
 =====  =======  ============  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -220,6 +221,8 @@ differs from cl05's, and its base's sign-off run soc07 failed
 ``electrical`` on two pins over 150 ps and ``clocks`` on the port skew of
 ``clk``. cl08b is the ECO of the same ``make signoff`` on that base; its
 sign-off run soce4 failed ``routing`` and ``drc`` on the clock net that the
-fifth pass widened (eco.rst, section 17). sc07 flushed all eight chains of r02 with
+fifth pass widened (eco.rst, section 17). tr06 is a trial of the fix
+passes' transition repair on the extraction: the fourth pass run again on
+a copy of cl08's third pass's database (route.rst, section 15). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.
