@@ -24,8 +24,8 @@
 #   the kit's M6.W.3 and M7.W.3 forbid an even one across the layer's
 #   direction: in cl08 the rule's former double width left a 0.38 um M6
 #   piece of clk_free_5_net that broke M6.W.3 at both ends (ECO record,
-#   section 17). The fix passes of the base widen such nets first, in the
-#   passes whose route draws every net again (flow/port_skew.tcl).
+#   section 17). The fix passes of the base widen such nets first, or
+#   route them again with the rule, in every pass (flow/port_skew.tcl).
 #
 # Every other net keeps its wires and the base's extraction.
 

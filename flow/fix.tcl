@@ -135,26 +135,20 @@ dict for {name master} $clock_resized {
 }
 
 # A clock net into clock cells that is still over its target behind the
-# strongest driver gets the trunk's wiring rule in the first two passes,
-# since the second routes every net again (flow/port_skew.tcl).
-if {$pass <= 2} {
-    set widened [widen_slow_clock_nets $clock_other_slew $stage]
-    lappend figures [format "%-12s %d slow clock nets widened" $stage [llength $widened]]
-    lappend figures {*}$widened
-}
+# strongest driver gets the trunk's wiring rule, or, with the rule, is
+# routed again (flow/port_skew.tcl).
+set widened [widen_slow_clock_nets $clock_other_slew $stage]
+lappend figures [format "%-12s %d slow clock nets widened or routed again" $stage [llength $widened]]
+lappend figures {*}$widened
 
 # The port registers' clock arrivals on the extraction (flow/port_skew.tcl):
 # 20 ps of margin under the sign-off's bound for the next routes, which moved
-# one register from inside the bound in cl06 to 6.4 ps over it in cl08. A
-# net gets the wide rule only in the first two passes, since the second
-# routes every net again; a later pass routes only its changes, beside
-# wires that it keeps, and in cl08's ECO such a route of a widened net left
-# a spacing fault that its router did not report (ECO record, section 17).
-set port_lines [mend_port_register_skew 20.0 5.0 [expr {$pass <= 2}] $stage]
+# one register from inside the bound in cl06 to 6.4 ps over it in cl08.
+set port_lines [mend_port_register_skew 20.0 5.0 $stage]
 write_report $report_dir/${stage}_port_skew.txt [join $port_lines \n]
 lappend figures {*}[lsearch -all -inline $port_lines "* port registers, *"]
-lappend figures [format "%-12s port register clock paths: %d drivers resized, %d nets widened, %d registers left" $stage \
-    [llength [lsearch -all $port_lines "* resized *"]] [llength [lsearch -all $port_lines "* rule clock_trunk*"]] \
+lappend figures [format "%-12s port register clock paths: %d drivers resized, %d nets widened or routed again, %d registers left" $stage \
+    [llength [lsearch -all $port_lines "* resized *"]] [llength [lsearch -all $port_lines "*routed again*"]] \
     [llength [lsearch -all $port_lines "*, left*"]]]
 
 # The design repair judges slew on its placement estimate, so a net whose

@@ -16,8 +16,9 @@
 # topology kept: the wire's driver is swapped in place for the next stronger
 # cell of its kind, or, where it is the strongest, the net gets the trunk's
 # wiring rule (triple width and double spacing on M6 and M7, flow/cts.tcl)
-# and is routed again. The trunk's own nets are left alone, since each feeds
-# a quarter of the die or more. A register early of the mean cannot be
+# and is routed again, or, with the rule already, is routed again. The
+# trunk's own nets are left alone, since each feeds a quarter of the die or
+# more. A register early of the mean cannot be
 # mended without a delay cell on its branch, so it is only listed.
 #
 # Needs flow/incremental.tcl (stronger_master) and flow/slew_repair.tcl
@@ -102,12 +103,33 @@ proc clock_path_stages {pin} {
     return $stages
 }
 
+# The tree stage's trunk: the port's net and the nets of the trunk
+# repeaters, the hub and the column buffers (flow/cts.tcl), each of which
+# feeds a quarter of the die or more.
+proc is_trunk_net {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^clk_(trunk_\d+|hub|column_\d+)$} [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Gives a clock net the trunk's rule, or keeps the one it has, and destroys
+# its wire so that the pass's route draws it again. Returns what was done.
+proc route_clock_net_again {net rule} {
+    set had [expr {[$net getNonDefaultRule] ne "NULL"}]
+    if {!$had} { $net setNonDefaultRule $rule }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    return [expr {$had ? "routed again with its rule" : "rule clock_trunk, routed again"}]
+}
+
 # Mends the slowest stage of each port register that arrives more than the
 # limit less margin ps after its clock's mean. A stage counts when its wire
-# takes at least min_wire ps. widen says whether a net may get the wiring
-# rule (only in a pass whose route draws every net again). Returns one line
-# a mend, a register left, and each clock's spread.
-proc mend_port_register_skew {margin min_wire widen label} {
+# takes at least min_wire ps. Returns one line a mend, a register left, and
+# each clock's spread.
+proc mend_port_register_skew {margin min_wire label} {
     set block [ord::get_db_block]
     set rule [$block findNonDefaultRule clock_trunk]
     set lines {}
@@ -138,9 +160,7 @@ proc mend_port_register_skew {margin min_wire widen label} {
                 lassign $stage net inst wire slew
                 if {$wire < $min_wire} break
                 if {[dict exists $mended [$net getName]]} { set done 1; break }
-                # The trunk, hub and column nets, which carry the rule already,
-                # feed a quarter of the die or more each: they are left alone.
-                if {[$net getNonDefaultRule] ne "NULL"} continue
+                if {[is_trunk_net $net]} continue
                 set master [[$inst getMaster] getName]
                 set stronger [stronger_master $master]
                 if {$stronger ne ""} {
@@ -151,12 +171,11 @@ proc mend_port_register_skew {margin min_wire widen label} {
                     set done 1
                     break
                 }
-                if {$widen && $rule ne "NULL"} {
-                    $net setNonDefaultRule $rule
-                    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                if {$rule ne "NULL"} {
+                    set how [route_clock_net_again $net $rule]
                     dict set mended [$net getName] 1
-                    lappend lines [format "%-12s %s: %s %.1f ps late of the mean; net %s (wire %.1f ps, slew %.1f ps, driver %s): rule clock_trunk, routed again" \
-                        $label $clock $name $offset [$net getName] $wire $slew $master]
+                    lappend lines [format "%-12s %s: %s %.1f ps late of the mean; net %s (wire %.1f ps, slew %.1f ps, driver %s): %s" \
+                        $label $clock $name $offset [$net getName] $wire $slew $master $how]
                     set done 1
                     break
                 }
@@ -173,19 +192,23 @@ proc mend_port_register_skew {margin min_wire widen label} {
 # Gives the trunk's wiring rule to each clock net into other clock cells
 # whose loads see more than limit ps on the extraction while its driver is
 # the strongest cell of its kind, and destroys its wire so that the pass's
-# route draws it again. The ECO's fifth pass does the same at the tapeout
-# limit (eco/far_loads.tcl), but its route keeps every other wire, and in
-# cl08 the net that it widened there, clk_free_5_net (100.1 ps at SS behind
-# a BUFx24), left a spacing fault that its router did not report. Widened
-# here, in a pass whose route draws every net again, such a net reaches the
-# ECO with its rule. Returns one line a net.
+# route draws it again; a net that has the rule already and is still that
+# slow is routed again with it. The ECO's fifth pass widens such nets at
+# the tapeout limit (eco/far_loads.tcl), and in cl08 the one that it
+# widened, clk_free_5_net (100.1 ps at SS behind a BUFx24), left M6 faults
+# at the rule's former double width. A route does not draw such a net the
+# same way twice: in cl09 the first fix pass's route of changes drew
+# clk_free_5_net with its rule in 86.7 um, mostly on M6 (8.5 ps of wire
+# delay), and the second pass's route of every net in 140.6 um with 76 um
+# on M5 (36.3 ps, 110.4 ps of slew; run record of the route, section 16),
+# so every pass judges the nets again. Returns one line a net.
 proc widen_slow_clock_nets {limit label} {
     set block [ord::get_db_block]
     set rule [$block findNonDefaultRule clock_trunk]
     if {$rule eq "NULL"} { error "$label: the database holds no rule clock_trunk" }
     set lines {}
     foreach net [sta::find_all_clk_nets] {
-        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]} continue
+        if {[$net isSpecial] || [is_trunk_net $net]} continue
         lassign [slew_of_net $net] worst driver loads
         if {$driver eq "" || $worst <= $limit} continue
         set master [[$driver getInst] getMaster]
@@ -196,10 +219,9 @@ proc widen_slow_clock_nets {limit label} {
             if {![string match BUF* $name] && ![string match ICG* $name]} { set clock_cells 0; break }
         }
         if {!$clock_cells} continue
-        $net setNonDefaultRule $rule
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        lappend lines [format "%-12s clock net %s (%.1f ps, driver %s): rule clock_trunk, routed again" $label \
-            [$net getName] $worst [$master getName]]
+        set how [route_clock_net_again $net $rule]
+        lappend lines [format "%-12s clock net %s (%.1f ps, driver %s): %s" $label \
+            [$net getName] $worst [$master getName] $how]
     }
     return $lines
 }
