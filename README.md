@@ -28,7 +28,10 @@ database), and the databases that passed are gone with their machine.
 Each of those failures stands in `signoff/pending` with its figure and
 cause. The flow now mends their causes (transition and port register
 skew on the extraction in the fix passes, an odd-width clock wiring
-rule), which only a whole rebuild can prove.
+rule), which only a whole rebuild can prove: the rebuild cl09 (commit
+8f790ba) was stopped by the kernel in its third fix pass, for want of
+memory, before either database was finished, and the fix passes have
+changed since (commit fed5d80). Open, below, gives what each run showed.
 
 Earlier, both databases passed `signoff` in one whole `make signoff` of a
 clean checkout: `make THREADS=12 signoff SIGNOFF_FLAGS=--record` in the
@@ -86,7 +89,8 @@ under Open.
   test enable at 100.9 ps, 108 um from the repair buffer that drove it
   with six nearer loads. The fifth pass gives a clock net over 95 ps
   whose driver is the strongest of its kind the tree trunk's wiring rule
-  (double width and spacing on M6 and M7), and a far load its own buffer
+  (then double width and spacing on M6 and M7; triple width since commit
+  ab67b73), and a far load its own buffer
   halfway from the driver; both pins then passed (worst 95.0 ps).
 - **Earlier databases**: the main build's f14 and e08 (so09, soe03) passed
   the release bars in rel01 and rel02 (commit 3fef299); they were built
@@ -101,7 +105,8 @@ under Open.
   its five passes and its sign-off about two and a half more
   (`runs/README.rst`).
 
-The ECO's transition repair (`flow/slew_repair.tcl`) reads the slews of the
+The ECO's transition repair (`flow/slew_repair.tcl`, used by the base's fix
+passes too since commit aaecec5) reads the slews of the
 extraction rather than the design repair's placement estimate, buffers long
 nets halfway to their loads (halfway along the routed wire where the
 straight line crosses a macro or the wire detours) and gives short ones a
@@ -209,34 +214,51 @@ Open:
   configurations (rel03, rel04, commit 58e7576), but `signoff` does not
   judge the project's own row in `signoff/pending`, so its PASS does not
   cover the clock tree's target above.
-- **A clean checkout does not reproduce a signed-off base**: cl08 ran
-  `make THREADS=12 signoff SIGNOFF_FLAGS=--record` on a fresh clone of
-  commit 547fded from an empty build folder, on a faster machine, and
-  reached the base's final database in 3.5 hours (`runs/route.rst`,
-  section 14). Every stage to the global route repeated cl05's to the
-  figure; the detailed route did not (805,423 um against 805,436 um), and
-  from there the database differs from cl06's. Its base sign-off run
-  soc07 **failed**: `electrical` on two pins over 150 ps at SS
-  (`wire25932/A` 171.4 ps and `_54151_/Y` 166.4 ps, which the fix
-  passes listed from fix2 on and did not mend, likely because their
-  design repair judges slew on its placement estimate), and `clocks` on
-  the port skew of `clk` at SS (62.0 ps against 55.6 ps, one late port
-  register). Setup was +19.2 ps at SS and hold +8.2 ps at FF. So the
-  released flow signs off only when its detailed route comes out as
-  cl05's did; the fix passes need the ECO's extraction-based transition
-  repair, and the tree more port-skew margin. cl06 and cl07b stay the
-  databases of record, and they are gone with their machine. cl08's
-  ECO (cl08b) mended the two pins and passed `clocks` (port skew 43.7
-  ps), but its sign-off run soce4 **failed** `routing` and `drc` on the
-  clock net that the fifth pass widened (below).
-- **The fifth ECO pass's double-width clock rule can break M6 rules**:
-  on cl08b it gave `clk_free_5_net` a vertical M6 segment of twice the
-  minimum width, which broke M6.W.3 and M6 spacing to `clk_column_2_net`
-  while the router reported no violation (soce4, `runs/eco.rst`, section
-  17). cl07b's widened net passed `routing` and `drc`, but `drc` reads
-  124 of the die's 620 windows, so a fault of that kind outside the
-  sample would not have been seen; this was not checked, and cl07b's
-  database is gone.
+- **No database passes sign-off; the mends are not proven by a whole
+  run.** cl08 (commit 547fded, `runs/route.rst`, section 14; `runs/eco.rst`,
+  section 17) failed on both databases: soc07 on `electrical` (`wire25932/A`
+  171.4 ps and `_54151_/Y` 166.4 ps over 150 ps at SS) and `clocks` (`clk`
+  port skew 62.0 ps against 55.6 ps at SS), soce4 on `routing` (an M6
+  spacing fault) and `drc` (two M6.W.3 faults), both at `clk_free_5_net`,
+  which the fifth ECO pass had widened. Each stands in `signoff/pending`
+  with its figure and cause. Their causes, read from cl08's databases
+  (`runs/route.rst`, section 15), and the mends:
+  - the fix passes' design repair times the nets it examines from their
+    placement estimate, so a pin that the extraction puts over the limit
+    stays: each fix pass now lists the extraction's misses before its
+    design repair and mends them as the ECO does (`flow/slew_repair.tcl`,
+    moved from `eco/`). Trial tr06, cl08's fourth pass run again with it,
+    cut the pins over 100 ps from 85 to 16 and the worst from 171.4 to
+    121.8 ps (setup +13.6 ps, hold +6.1 ps at FF);
+  - the tree is balanced on placement estimates, and the late port
+    registers hang below `clk_free_5_net`, a BUFx24 that drives two middle
+    buffers 65 um away (28.5 ps of wire): each fix pass now mends the
+    slowest wire on the clock path of each port register more than 20 ps
+    inside the bound after the mean, and gives a clock net over 85 ps behind
+    the strongest driver the trunk's rule or, having it, routes it again
+    (`flow/port_skew.tcl`);
+  - the clock rule's double width is an even multiple of M6's and M7's
+    minimum, which the kit's M6.W.3 and M7.W.3 forbid on a piece shorter
+    than 641 nm: the rule is now triple width, for the trunk too
+    (`flow/cts.tcl`). The spacing fault of cl08's widened net was not
+    explained.
+- **cl09 stopped in its third fix pass** (commit 8f790ba, `runs/route.rst`,
+  section 16): a whole `make signoff` from an empty build folder on a fresh
+  clone, which the kernel stopped at 05:05 for want of memory while trial
+  tr07 ran beside it. It showed that the trunk rule's width changes no
+  figure of the tree stage and that the route stage routed clean with it,
+  and that a net's rule does not fix its route: the first fix pass's route
+  of changes drew `clk_free_5_net` mostly on M6 and took the late port
+  registers from +70.8 to +37.2 ps after the mean, and the second pass's
+  route of every net drew it over M5 and put them back at +72.4 ps. Every
+  fix pass now judges such nets again (commit fed5d80). A whole run of the
+  present flow, about five and a half hours with the ECO, is the next step;
+  until it passes, the design is not signed off.
+- **The fifth ECO pass routes a widened clock net beside kept wires**, as
+  in cl08, where that route left the spacing fault above; the fix passes
+  now widen or route again such nets in the base, so that the ECO should
+  find them with the rule, but a net that first needs it at the tapeout
+  limit still gets it there.
 - **The fifth ECO pass was judged by sign-off alone**: no later pass
   reads its route. Its wider clock net moved hold at FF from +6.0 to
   +5.6 ps (soce3); a clock net that needs the rule in another build
@@ -251,12 +273,14 @@ Open:
   805,417 um and 801,807 vias from the same placement, tree and global
   route as r03 (805,378 um, 801,884 vias) on eight threads, and cl08's
   805,423 um and 801,805 vias from the same global route as cl05's
-  (805,436 um, 801,309 vias) on twelve. The cause was not found. cl08
-  shows what this costs: its base fails sign-off where cl06 passed (see
-  above).
+  (805,436 um, 801,309 vias) on twelve, and cl09's 805,644 um from a
+  tree that differs only in the trunk rule's width. The cause was not
+  found. cl08 shows what this costs: its base fails sign-off where cl06
+  passed (see above).
 - **Two detailed routes side by side** (about 19 GB each) leave the 47 GB
   machine with little memory; the flow's runs should not overlap their
-  routes. A stage whose route of changes fails now holds its own session's
+  routes, nor a trial's: cl09 was stopped by the kernel when tr07 ran
+  beside its third fix pass. A stage whose route of changes fails now holds its own session's
   memory while the route of every net runs in a second one, so such a
   stage needs about twice the memory of a route for that time.
 - The placed count is 59,013 (69,859 after the fix stages) against a
