@@ -132,6 +132,7 @@ soc07  ffda99c  sign-off      4, on cl08      +19.2   0       +8.2    --        
 cl08b  ffda99c  ECO           4, on cl08      +13.8   0       +6.1    0         0      70,324      eco.rst
 soce4  ffda99c  ECO sign-off  4, on cl08b     +19.8   0       +6.1    --        fail   70,324      eco.rst
 tr06   9642e48  trial fix4    4, cl08's fix3  +13.6   0       +6.1    0         0      70,145      route.rst
+cl09   8f790ba  clean flow    4, stopped      +14.6   0       -11.3   0         0      70,171      route.rst
 =====  =======  ============  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -223,6 +224,9 @@ differs from cl05's, and its base's sign-off run soc07 failed
 sign-off run soce4 failed ``routing`` and ``drc`` on the clock net that the
 fifth pass widened (eco.rst, section 17). tr06 is a trial of the fix
 passes' transition repair on the extraction: the fourth pass run again on
-a copy of cl08's third pass's database (route.rst, section 15). sc07 flushed all eight chains of r02 with
+a copy of cl08's third pass's database (route.rst, section 15). cl09 is
+a clean checkout of commit 8f790ba from an empty build folder, stopped by
+the kernel for want of memory in its third fix pass; its row gives the
+second fix pass's own figures (route.rst, section 16). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.

@@ -177,7 +177,8 @@ Closed:
   and on commit c54da12 in 13.5 minutes, both beside cl05's fourth fix
   pass on twelve threads, on commit 0e3df8a in 9.5 minutes, alone, and
   on commit ccb4a78, which adds `make check-scripts-fail` to it, in 5.5
-  minutes beside the route stage of the clean checkout cl08.
+  minutes beside the route stage of the clean checkout cl08, and on
+  commit d77fae8 in 7.3 minutes beside trial tr07.
 
 Open:
 - **Clock insertion and skew** (own target, `signoff/pending` row
