@@ -127,7 +127,11 @@ the same `make signoff` (commit 72636a7); the release runs from commit
 e08 (soe03) of commits 67065b2 and a30c28c, and the clean checkouts cl01
 (commit d34b759), cl03 (fbdee31 and 3a952b0), cl04 (34fd2f0), cl04b
 (fd86f10) and cl05 (63a8134). The testbench, coverage and mutant figures
-come from soc06 and soce3, and mx01 (commit ae0f3e3).
+come from soc06 and soce3, and mx01 (commit ae0f3e3). The failures
+listed in `signoff/pending` and their causes come from the clean checkout
+cl08 (commit 547fded, pulled to ffda99c) with its runs soc07 and soce4,
+the clean checkout cl09 (commit 8f790ba), stopped in its third fix pass,
+and the trials tr06 (commit 9642e48) and tr07 (commit fed5d80).
 
 Closed:
 - Specification, interface specification, design review (R1 to R29) and
