@@ -134,6 +134,7 @@ soce4  ffda99c  ECO sign-off  4, on cl08b     +19.8   0       +6.1    --        
 tr06   9642e48  trial fix4    4, cl08's fix3  +13.6   0       +6.1    0         0      70,145      route.rst
 cl09   8f790ba  clean flow    4, stopped      +14.6   0       -11.3   0         0      70,171      route.rst
 tr07   fed5d80  trial fix3    4, stopped      --      --      --      --        --     --          route.rst
+tr08   --       trial route   4, cl09's fix2  --      --      --      0         0      --          route.rst
 =====  =======  ============  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
@@ -230,6 +231,8 @@ a clean checkout of commit 8f790ba from an empty build folder, stopped by
 the kernel for want of memory in its third fix pass; its row gives the
 second fix pass's own figures (route.rst, section 16). tr07 ran the
 third fix pass of commit fed5d80 on a copy of cl09's second pass, and was
-stopped in its route, before it wrote a database (same section). sc07 flushed all eight chains of r02 with
+stopped in its route, before it wrote a database; tr08 routed cl09's
+slow clock net ``clk_free_5_net`` again alone, beside every other wire
+kept, which took its wire delay from 36.3 to 14.5 ps (same section). sc07 flushed all eight chains of r02 with
 their 341 lock-up latches and no mismatch, with the resets released and
 with both held low.
