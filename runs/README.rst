@@ -134,7 +134,7 @@ soce4  ffda99c  ECO sign-off  4, on cl08b     +19.8   0       +6.1    --        
 tr06   9642e48  trial fix4    4, cl08's fix3  +13.6   0       +6.1    0         0      70,145      route.rst
 cl09   8f790ba  clean flow    4, stopped      +14.6   0       -11.3   0         0      70,171      route.rst
 tr07   fed5d80  trial fix3    4, stopped      --      --      --      --        --     --          route.rst
-tr08   --       trial route   4, cl09's fix2  --      --      --      0         0      --          route.rst
+tr08   d539f84  trial route   4, cl09's fix2  --      --      --      0         0      --          route.rst
 =====  =======  ============  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script
