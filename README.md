@@ -256,7 +256,11 @@ Open:
   of changes drew `clk_free_5_net` mostly on M6 and took the late port
   registers from +70.8 to +37.2 ps after the mean, and the second pass's
   route of every net drew it over M5 and put them back at +72.4 ps. Every
-  fix pass now judges such nets again (commit fed5d80). A whole run of the
+  fix pass now judges such nets again (commit fed5d80); trial tr08 routed
+  that net again alone beside kept wires, which took its wire delay from
+  36.3 to 14.5 ps and its slew from 110.4 to 47.2 ps (router clean, not
+  signed off). Trial tr07, the changed third pass on cl09's second, was
+  stopped in its route at the end of the working session. A whole run of the
   present flow, about five and a half hours with the ECO, is the next step;
   until it passes, the design is not signed off.
 - **The fifth ECO pass routes a widened clock net beside kept wires**, as
