@@ -135,6 +135,9 @@ tr06   9642e48  trial fix4    4, cl08's fix3  +13.6   0       +6.1    0         
 cl09   8f790ba  clean flow    4, stopped      +14.6   0       -11.3   0         0      70,171      route.rst
 tr07   fed5d80  trial fix3    4, stopped      --      --      --      --        --     --          route.rst
 tr08   d539f84  trial route   4, cl09's fix2  --      --      --      0         0      --          route.rst
+cl10   4a2fb65  clean flow    4, whole run    +10.2   0       +7.2    0         0      70,585      cl10/signoff_excerpt.txt
+soc08  4a2fb65  sign-off      4, on cl10      +10.2   0       +7.2    --        fail   70,585      cl10/signoff_excerpt.txt
+soce5  4a2fb65  ECO sign-off  4, on cl10      +14.9   0       +6.0    --        fail   70,747      cl10/signoff_excerpt.txt
 =====  =======  ============  ==============  ======  ======  ======  ========  =====  ==========  ===================
 
 c03 ran an earlier version of ``flow/cts.tcl`` on p03 and b01 a region script

@@ -20,18 +20,32 @@ and `integration.rst`.
 
 ## Status
 
-**The design is not signed off.** No database of it that passes
-`signoff` exists now: the last whole `make signoff` of a clean checkout,
-cl08 (commit 547fded), failed on both databases (soc07: `electrical` and
-`clocks` on the base; soce4: `routing` and `drc` on the tapeout
-database), and the databases that passed are gone with their machine.
-Each of those failures stands in `signoff/pending` with its figure and
-cause. The flow now mends their causes (transition and port register
-skew on the extraction in the fix passes, an odd-width clock wiring
-rule), which only a whole rebuild can prove: the rebuild cl09 (commit
-8f790ba) was stopped by the kernel in its third fix pass, for want of
-memory, before either database was finished, and the fix passes have
-changed since (commit fed5d80). Open, below, gives what each run showed.
+**The design is not signed off.** The last whole `make THREADS=12 signoff
+SIGNOFF_FLAGS=--record` of a clean checkout, cl10 (commit 4a2fb65, a fresh
+clone with an empty build folder, 06:59 to 13:04 UTC, nothing else running;
+excerpt in `runs/cl10/signoff_excerpt.txt`), failed on one fault class on
+each database:
+
+- **Base** (`SIGNOFF FAIL pme`, 24 passed): `routing` fails on 16 M6
+  spacing faults, below the LEF's own spacing, between the trunk net
+  `clk_column_2_net` (triple-width clock rule) and `net40117` near
+  (174 to 181, 116) um; the router and the flow's own check reported none.
+  `electrical` and `clocks`, which failed in cl08, now find nothing
+  under their pending rows: the fix passes' transition and port-skew mends
+  are proven by this run, and those rows are removed. Setup +10.2 ps at
+  SS, hold +7.2 ps at FF, 70,585 cells, utilization 52.33%, drop 2.38%.
+- **Tapeout database** (`SIGNOFF FAIL pme_eco`, 26 passed): `routing` open
+  under its pending row (22 faults, the same net pair), `drc` passes (the
+  M6.W.3 faults of cl08 are gone with the odd-width rule; row removed).
+  Setup +14.9 ps at SS, hold +6.0 ps at FF, 205 cells changed (0.29%).
+- **Own checks**: every one passes except the clock tree's own target:
+  `clk` 370.3 ps and 88.9 ps of skew at SS on the base (370.5 and 88.7 on
+  the tapeout database) against 350 and 80 ps. The tapeout database's
+  `ctrl_clk` skew is now measured: 30.4 ps at SS, 28.1 ps at FF.
+
+Each failure stands in `signoff/pending` with its figure. The cause of the
+M6 spacing fault beside a rule net is not traced; it is the next work.
+The text below, up to Open, describes the earlier runs cl06 to cl09.
 
 Earlier, both databases passed `signoff` in one whole `make signoff` of a
 clean checkout: `make THREADS=12 signoff SIGNOFF_FLAGS=--record` in the
