@@ -233,8 +233,11 @@ Open:
   configurations (rel03, rel04, commit 58e7576), but `signoff` does not
   judge the project's own row in `signoff/pending`, so its PASS does not
   cover the clock tree's target above.
-- **No database passes sign-off; the mends are not proven by a whole
-  run.** cl08 (commit 547fded, `runs/route.rst`, section 14; `runs/eco.rst`,
+- **No database passes sign-off.** The clean checkout cl10 (commit
+  4a2fb65, Status above) proved the mends below for `electrical`,
+  `clocks` and the tapeout `drc`, and failed `routing` on both databases
+  on a new M6 spacing fault beside the trunk net `clk_column_2_net`,
+  whose cause is not traced. The history of the mends: cl08 (commit 547fded, `runs/route.rst`, section 14; `runs/eco.rst`,
   section 17) failed on both databases: soc07 on `electrical` (`wire25932/A`
   171.4 ps and `_54151_/Y` 166.4 ps over 150 ps at SS) and `clocks` (`clk`
   port skew 62.0 ps against 55.6 ps at SS), soce4 on `routing` (an M6
