@@ -41,25 +41,29 @@ neighboring engine. The insertion delay and skew inside the block are
 measured from the pin over every register and macro clock pin with the
 extracted parasitics, by ``make check-clock-tree`` one corner a session. The
 limits are 350 ps of insertion on ``clk`` and 420 ps on ``ctrl_clk``, and
-80 ps of skew on both. The base database is that of the clean checkout cl06
-(``make own-checks`` within ``make signoff`` of run cl07, commit 02492a0).
-The tapeout database is that of ECO run cl07b (``make own-checks-eco`` in
-the same ``make signoff``, commit 72636a7); that run's ``ctrl_clk`` skew
-and earliest arrivals were not kept, and they have not been measured since; its earliest ``clk`` arrivals
-below are its insertion less its skew.
+80 ps of skew on both. The figures below are those of the clean checkout
+cl10 (commit 4a2fb65): ``make own-checks`` and ``make own-checks-eco`` within
+its ``make signoff``, on its base and tapeout databases. Neither database
+passes sign-off yet (an M6 spacing fault, README, Status), so these are the
+figures of the present flow, not of a signed-off database.
 
 ==========  ==============  ======  =============  ============  ==============
 Database    Clock           Corner  Insertion      Earliest      Skew
 ==========  ==============  ======  =============  ============  ==============
-base        ``clk``         SS      387.4 ps       279.9 ps      107.5 ps
-base        ``clk``         FF      271.8 ps       191.1 ps      80.8 ps
-base        ``ctrl_clk``    SS      341.4 ps       306.1 ps      35.3 ps
-base        ``ctrl_clk``    FF      248.6 ps       216.5 ps      32.1 ps
-tapeout     ``clk``         SS      378.9 ps       279.7 ps      99.2 ps
-tapeout     ``clk``         FF      260.1 ps       191.0 ps      69.1 ps
-tapeout     ``ctrl_clk``    SS      343.0 ps       not measured  not measured
-tapeout     ``ctrl_clk``    FF      249.6 ps       not measured  not measured
+base        ``clk``         SS      370.3 ps       281.4 ps      88.9 ps
+base        ``clk``         FF      251.4 ps       193.2 ps      58.1 ps
+base        ``ctrl_clk``    SS      323.0 ps       292.7 ps      30.4 ps
+base        ``ctrl_clk``    FF      230.8 ps       202.7 ps      28.1 ps
+tapeout     ``clk``         SS      370.5 ps       281.8 ps      88.7 ps
+tapeout     ``clk``         FF      252.3 ps       193.6 ps      58.7 ps
+tapeout     ``ctrl_clk``    SS      323.5 ps       293.1 ps      30.4 ps
+tapeout     ``ctrl_clk``    FF      231.2 ps       203.1 ps      28.1 ps
 ==========  ==============  ======  =============  ============  ==============
+
+The ``clk`` figures miss their limits at SS on both databases and meet them
+at FF; ``ctrl_clk`` meets its limits on both. The text that follows is of
+the earlier databases cl06 and cl07b (387.4 ps and 107.5 ps at SS on the
+base).
 
 The ``clk`` figures miss their limits at SS on both databases, and the skew
 at FF on the base by 0.8 ps. ``ctrl_clk`` meets its insertion limit on both
